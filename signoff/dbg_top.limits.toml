@@ -1,0 +1,81 @@
+# Judithel-DBG top: dispatcher, reduction network, crossbar and cache banks around eight dbg_tile instances
+# cells is set so that the size check's ceiling (1.5 times) is 60,000, twice the 30,000 estimate
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw.fakeram7_64x256 = 2.0
+macro_mw.fakeram_256x64 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.022]
+
+# coarse rasterizer, north edge
+[[timing.port]]
+name = "rast_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# depth unit, south edge
+[[timing.port]]
+name = "depth_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# register port, west edge, against clk_reg
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan ports during shift
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# sustained partial-pixel rate of the workload run: 8 every 3 cycles is 2,667 per 1,000
+[[goal]]
+figure = "bench_partial_pixels_per_kcycle"
+min = 2660
+
+# uncontended latency from a screen tile's last tile result to its cache write
+[[goal]]
+figure = "bench_result_to_write_cycles"
+max = 9
