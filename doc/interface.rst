@@ -1,0 +1,386 @@
+Judithel-DBG interface
+======================
+
+The macro has four interfaces: the coverage and setup ports from the coarse
+rasterizer on the north edge, the depth-unit port on the south edge, and the
+register port on the west edge. Every output, ready included, comes straight
+from a register. Every input is registered at the pin, except ``depth_ready``.
+
+Data ports use valid and ready. A transfer takes place in a cycle in which
+both are high. A sender never waits for ready before raising valid, and holds
+valid and data until the transfer.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 740.7 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 10 ns, asynchronous to ``clk``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - ``clk_reg``
+     - register front-end reset, active low
+   * - ``rast_setup_valid``
+     - in
+     - 1
+     - ``clk``
+     - setup packet valid
+   * - ``rast_setup_ready``
+     - out
+     - 1
+     - ``clk``
+     - setup store can take a packet
+   * - ``rast_setup_packet``
+     - in
+     - 512
+     - ``clk``
+     - setup packet (specification, setup packet)
+   * - ``rast_cov_valid``
+     - in
+     - 1
+     - ``clk``
+     - coverage record valid
+   * - ``rast_cov_ready``
+     - out
+     - 1
+     - ``clk``
+     - coverage queue can take a record
+   * - ``rast_cov_x``, ``rast_cov_y``
+     - in
+     - 11 each
+     - ``clk``
+     - screen tile
+   * - ``rast_cov_full``
+     - in
+     - 64
+     - ``clk``
+     - fully covered pixels, bit ``8 py + px``
+   * - ``rast_cov_partial``
+     - in
+     - 64
+     - ``clk``
+     - partially covered pixels, bit ``8 py + px``
+   * - ``rast_cov_flush``
+     - in
+     - 1
+     - ``clk``
+     - 1: flush command; masks, tile and ``last`` are ignored
+   * - ``rast_cov_last``
+     - in
+     - 1
+     - ``clk``
+     - last record of the triangle
+   * - ``depth_valid``
+     - out
+     - 1
+     - ``clk``
+     - eviction valid
+   * - ``depth_ready``
+     - in
+     - 1
+     - ``clk``
+     - depth unit takes the eviction
+   * - ``depth_x``, ``depth_y``
+     - out
+     - 11 each
+     - ``clk``
+     - screen tile of the evicted entry
+   * - ``depth_zmin``, ``depth_zmax``
+     - out
+     - 24 each
+     - ``clk``
+     - bounds, unorm
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - access request, four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1: write
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - access done, four-phase
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in test; bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 72
+     - ``clk``, ``clk_reg``
+     - chains 0 to 63: tile ``t`` chain ``c`` on ``8 t + c``; 64 to 71: top
+   * - ``scan_out``
+     - out
+     - 72
+     - ``clk``, ``clk_reg``
+     - as ``scan_in``
+
+Register port
+-------------
+
+The port is a four-phase request and acknowledge. The host sets ``reg_we``,
+``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four
+until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high.
+The host then drops ``reg_req``, and the next access starts after ``reg_ack``
+has fallen. The port accepts accesses whenever both domains are out of
+reset, during initialization too. Addresses are byte addresses of 32-bit
+registers; the two low bits are ignored. An address that holds no register
+reads 0 and ignores writes, and is acknowledged like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x44424731
+     - identification
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - bit 0 ``enable``: 0 stops setup and coverage intake; bit 1
+       ``invalidate``: writing 1 starts an invalidate, reads 0
+   * - 0x0008
+     - ``STATUS``
+     - RO, bit 2 W1C
+     - 0x00000000
+     - bit 0 ``idle``; bit 1 ``initialized``; bit 2 ``flush_done``, sticky,
+       cleared by writing 1; bit 3 ``invalidate_busy``
+   * - 0x0010
+     - ``TRIANGLES``
+     - RO
+     - 0
+     - setup packets accepted
+   * - 0x0014
+     - ``RECORDS``
+     - RO
+     - 0
+     - coverage records accepted, flush records included
+   * - 0x0018
+     - ``PARTIAL_PIXELS``
+     - RO
+     - 0
+     - partial pixels dealt
+   * - 0x001C
+     - ``FULL_PIXELS``
+     - RO
+     - 0
+     - full pixels dealt
+   * - 0x0020
+     - ``UPDATES``
+     - RO
+     - 0
+     - bank updates applied
+   * - 0x0024
+     - ``EVICTIONS``
+     - RO
+     - 0
+     - transfers on the depth port
+
+Counters are 32 bits and wrap. ``idle`` is 1 when no record, pixel, lane,
+update or eviction is held anywhere in the design. ``initialized`` is 0 from
+reset until every bank has invalidated its entries.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two updates to one screen tile
+     - applied in the order their records were accepted
+   * - updates to one bank index with different tags
+     - applied in order; each evicts the entry that the one before it wrote
+   * - flush and updates
+     - every update accepted before the flush is applied and then evicted by
+       the flush; every update after it lands in the emptied cache
+   * - invalidate and updates
+     - every record accepted before intake stopped is applied, then
+       invalidated without an eviction
+   * - evictions from different banks
+     - their order on the depth port is free
+   * - evictions of one screen tile
+     - leave in the order they were made
+   * - a register write to ``CONTROL`` and traffic
+     - takes effect at the next record boundary of the coverage queue; a
+       record already accepted is processed
+   * - a register read of a counter and the event it counts
+     - the order is free; a read returns the count before or after that event
+   * - ``STATUS.flush_done`` set and cleared in one cycle
+     - the set wins
+   * - a setup packet and a coverage record in one cycle
+     - both are taken; a pixel record whose triangle's packet is still in the
+       setup skid buffer waits for it
+   * - reset of ``clk`` during a register access
+     - the access is acknowledged after the core leaves reset
+   * - reset of ``clk_reg`` during a register access
+     - ``reg_ack`` falls with the reset; a write that the core has taken is
+       performed
+
+Tile ports
+----------
+
+The tile is used only inside the top. Every input is registered at the tile's
+pin and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst``
+     - in
+     - 1
+     - synchronous reset, active high, the last stage of the reset pipeline
+   * - ``bcast_valid``
+     - in
+     - 1
+     - broadcast beat valid
+   * - ``bcast_entry``
+     - in
+     - 3
+     - packet-store entry
+   * - ``bcast_beat``
+     - in
+     - 1
+     - 0: packet bits 255:0; 1: packet bits 511:256
+   * - ``bcast_data``
+     - in
+     - 256
+     - packet half
+   * - ``pix_valid``
+     - in
+     - 1
+     - pixel record or token valid
+   * - ``pix_token``
+     - in
+     - 1
+     - 1: an end marker with no pixel
+   * - ``pix_end``
+     - in
+     - 1
+     - end marker: the entry is released after this record
+   * - ``pix_entry``
+     - in
+     - 3
+     - packet-store entry of the triangle
+   * - ``pix_tx``, ``pix_ty``
+     - in
+     - 11 each
+     - screen tile
+   * - ``pix_px``, ``pix_py``
+     - in
+     - 3 each
+     - pixel in the screen tile
+   * - ``pix_full``
+     - in
+     - 1
+     - 1: full pixel; 0: partial
+   * - ``pix_lane``
+     - in
+     - 4
+     - lane
+   * - ``pix_last``
+     - in
+     - 1
+     - the tile's last pixel of the record
+   * - ``credit``
+     - out
+     - 1
+     - one cycle high for each record taken from the input queue
+   * - ``release_valid``
+     - out
+     - 1
+     - the entry is released
+   * - ``release_entry``
+     - out
+     - 3
+     - the released entry
+   * - ``res_valid``
+     - out
+     - 1
+     - pixel result valid
+   * - ``res_lane``, ``res_last``
+     - out
+     - 4, 1
+     - the pixel's lane and ``last``
+   * - ``res_zmin``, ``res_zmax``
+     - out
+     - 24 each
+     - the pixel's bounds
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - the tile's chains
+
+The top sends at most ``TILE_QUEUE_DEPTH`` records (pixels and tokens) that
+have not been returned by ``credit``. Both beats of a packet reach the tile
+before the first record that names its entry, and an entry is not broadcast
+again until the tile has released it. A tile gives one result for every pixel
+record and none for a token, in the order of its records. Results have no
+back-pressure.

@@ -1,0 +1,479 @@
+Judithel-DBG specification
+==========================
+
+Judithel-DBG is the conservative-raster depth-bounds generator of one raster
+engine. It receives triangle setup packets and coarse coverage from the coarse
+rasterizer, computes a conservative depth range for every covered pixel, folds
+the pixel ranges into one range per 8x8 screen tile, and keeps those ranges in
+a 2,048-entry cache whose victims are sent to the depth unit. The macro is
+closed at 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C on ASAP7. The ports and
+registers are specified in the interface document; this document gives the
+function, the arithmetic, the structure and the budgets.
+
+Levels and parameters
+---------------------
+
+The design has two levels. ``dbg_tile`` is one hardened master placed eight
+times. ``dbg_top`` holds the dispatcher, the reduction network, the crossbar,
+the eight cache banks, the register file and the eight tile instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - meaning
+   * - ``CROSS_EVALUATORS`` (N)
+     - 4 (2 to 6)
+     - crossing evaluators per tile
+   * - ``PARTIAL_CYCLES``
+     - ceil(12 / N), 3 at N = 4
+     - tile cycles spent on a partial pixel
+   * - ``TILES``
+     - 8
+     - tile instances
+   * - ``PACKET_ENTRIES`` (E)
+     - 8
+     - packet-store entries in each tile
+   * - ``LANES`` (L)
+     - 16
+     - reduction lanes
+   * - ``SETUP_SLOTS``
+     - 64
+     - setup packets held in the setup store
+   * - ``TILE_QUEUE_DEPTH``
+     - 8
+     - entries of a tile's input queue
+   * - ``TILE_SCAN_CHAINS``
+     - 8
+     - scan chains of one tile
+   * - ``TOP_SCAN_CHAINS``
+     - 8
+     - scan chains of the top's own flops
+
+The parameters stand in ``dbg_pkg``. The tile is instantiated without
+parameter overrides.
+
+Number formats
+--------------
+
+Coordinates are unsigned fixed point with 8 sub-pixel bits. A screen is
+2,048 by 2,048 screen tiles of 8 by 8 pixels, so a pixel coordinate has 14
+integer bits and a vertex coordinate is 22 bits (14.8). The rasterizer clips
+every vertex to the screen, ``0 <= x, y < 16384`` pixels.
+
+Depth is signed fixed point with 30 fractional bits. The depth at vertex 0 is
+a 32-bit value (Q2.30, sign included). The depth gradients per pixel are
+36-bit values (Q6.30, sign included), so a gradient is below 32 in
+magnitude.
+
+Results leave as 24-bit unorm. A depth ``z`` maps to ``z * (2^24 - 1)``; the
+minimum is rounded down, the maximum is rounded up, and both saturate to 0 and
+``2^24 - 1``.
+
+Setup packet
+------------
+
+A setup packet is 512 bits. Bits above 367 are reserved: the rasterizer sends
+them as zero and the design ignores them. Vertex ``i`` is ``v_i = (x_i,
+y_i)``. The rasterizer orders the vertices so that every edge function below
+is non-negative inside the triangle, and culls triangles of zero area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 21:0, 43:22
+     - ``x0``, ``y0``
+     - unsigned 14.8
+   * - 65:44, 87:66
+     - ``x1``, ``y1``
+     - unsigned 14.8
+   * - 109:88, 131:110
+     - ``x2``, ``y2``
+     - unsigned 14.8
+   * - 163:132
+     - ``z0``, depth at ``v0``
+     - signed Q2.30
+   * - 199:164
+     - ``gx``, depth change per pixel in x
+     - signed Q6.30
+   * - 235:200
+     - ``gy``, depth change per pixel in y
+     - signed Q6.30
+   * - 257:236, 279:258, 301:280
+     - ``rx0``, ``rx1``, ``rx2``, reciprocals of ``|dx_i|``
+     - reciprocal format
+   * - 323:302, 345:324, 367:346
+     - ``ry0``, ``ry1``, ``ry2``, reciprocals of ``|dy_i|``
+     - reciprocal format
+   * - 511:368
+     - reserved
+     - zero
+
+Edge ``i`` runs from ``v_i`` to ``v_(i+1 mod 3)``, with ``dx_i = x_(i+1) -
+x_i`` and ``dy_i = y_(i+1) - y_i`` (signed, 23 bits, in 1/256 pixel). The
+tile computes ``dx_i`` and ``dy_i`` from the vertices.
+
+A reciprocal field is ``{n[4:0], m[16:0]}`` with ``n`` in bits 21:17. For a
+value ``d`` with ``1 <= |d| < 2^22``, ``n`` is the bit length of ``|d|``
+(``2^(n-1) <= |d| < 2^n``) and ``m = floor((2^(n+16) - 1) / |d|)``, so
+``2^16 <= m < 2^17``. For ``d = 0`` the field is zero and never read, since
+no edge crosses a side parallel to it.
+
+The bit budget is 132 bits of vertices, 104 bits of plane and 132 bits of
+reciprocals, 368 in all. The tile's packet store keeps only those 368 bits.
+
+Per-pixel depth bounds
+----------------------
+
+All arithmetic in this section is exact integer arithmetic on the scaled
+values given, so the reference model and the RTL agree bit for bit.
+
+Pixel and corners
+^^^^^^^^^^^^^^^^^
+
+A pixel record gives the screen tile ``(tx, ty)`` and the pixel ``(px, py)``
+in it. The pixel is the closed square ``[X, X+1] x [Y, Y+1]`` with ``X = 8 tx
++ px`` and ``Y = 8 ty + py``. In 1/256 pixel, ``Xs = 256 X`` and ``Ys = 256
+Y``. The corners are ``c00 = (Xs, Ys)``, ``c10 = (Xs+256, Ys)``, ``c01 = (Xs,
+Ys+256)`` and ``c11 = (Xs+256, Ys+256)``.
+
+Edge values (units of 2^-16 square pixels, 47-bit signed)::
+
+    E_i(c00) = dy_i * (Xs - x_i) - dx_i * (Ys - y_i)
+    E_i(c10) = E_i(c00) + 256 dy_i
+    E_i(c01) = E_i(c00) - 256 dx_i
+    E_i(c11) = E_i(c00) + 256 dy_i - 256 dx_i
+
+A point is inside edge ``i`` when ``E_i >= 0``; the triangle is closed.
+
+Plane values at 38 fractional bits (Q.38, 61-bit signed)::
+
+    Z(c00) = z0 * 2^8 + gx * (Xs - x0) + gy * (Ys - y0)
+    Z(c10) = Z(c00) + gx * 2^8
+    Z(c01) = Z(c00) + gy * 2^8
+    Z(c11) = Z(c00) + gx * 2^8 + gy * 2^8
+
+Candidates
+^^^^^^^^^^
+
+Each candidate is a pair ``(lo, hi)`` in Q.38. The pixel's bounds are taken
+over all candidates.
+
+1. Corner. For a full pixel, all four corners are candidates, with ``lo = hi
+   = Z(c)``. For a partial pixel, a corner is a candidate only when
+   ``E_i(c) >= 0`` for all three edges.
+2. Vertex (partial pixels only). Vertex ``k`` is a candidate when ``Xs <= x_k
+   <= Xs + 256`` and ``Ys <= y_k <= Ys + 256``. Then ``lo = hi = Z(c00) + gx
+   * (x_k - Xs) + gy * (y_k - Ys)``, where both offsets are 0 to 256.
+3. Crossing (partial pixels only), for each of the twelve pairs of an edge
+   ``i`` and a pixel side, as below.
+
+A full pixel is taken as covered by the triangle, as the coarse rasterizer
+states, and only its corners are evaluated.
+
+Crossing of an edge with a pixel side
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sides run from corner ``a`` to corner ``b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ``a`` to ``b``
+     - ``d``, reciprocal
+     - ``g``
+     - step ``s_j`` of other edge ``j``
+   * - 0, top
+     - ``c00`` to ``c10``
+     - ``dy_i``, ``ry_i``
+     - ``gx``
+     - ``dy_j``
+   * - 1, bottom
+     - ``c01`` to ``c11``
+     - ``dy_i``, ``ry_i``
+     - ``gx``
+     - ``dy_j``
+   * - 2, left
+     - ``c00`` to ``c01``
+     - ``dx_i``, ``rx_i``
+     - ``gy``
+     - ``-dx_j``
+   * - 3, right
+     - ``c10`` to ``c11``
+     - ``dx_i``, ``rx_i``
+     - ``gy``
+     - ``-dx_j``
+
+The pairs are numbered ``p = 4 i + side``, 0 to 11. The evaluation of pair
+``p`` with ``Ea = E_i(a)`` and ``Eb = E_i(b)``:
+
+1. The edge crosses the side when exactly one of ``Ea`` and ``Eb`` is
+   negative. Otherwise the pair gives no candidate. This test is exact.
+2. Normalized distance: ``A = |Ea|``, which is at most ``256 |d|``, and with
+   ``{n, m}`` from the reciprocal field::
+
+       A' = A >> (n - 9)      when n >= 9
+       A' = A << (9 - n)      when n < 9
+
+   so ``A' < 2^17``.
+3. Crossing parameter: ``T = min(floor(A' * m / 2^17), 2^16)``, the distance
+   from ``a`` along the side in 1/65536 pixel.
+4. Inside test: for each other edge ``j``, with ``s_j`` from the table::
+
+       F_j = E_j(a) * 2^8 + s_j * T
+       accept when F_j + 4 |s_j| >= 0
+
+   The pair gives a candidate only when both other edges accept it.
+5. Depth, at 46 fractional bits::
+
+       W  = Z(a) * 2^8 + g * T
+       lo = floor((W - 4 |g|) / 2^8)
+       hi = ceil((W + 4 |g|) / 2^8)
+
+Error bound. Write ``t`` for the exact crossing parameter ``A / (256 |d|)``.
+Each of the three roundings in steps 2 and 3 rounds down, and together they
+lose less than 4 units of ``2^-16``: the shift of ``A`` loses less than one
+unit of ``A'``, worth ``m / 2^17 < 1``; the rounding of ``m`` loses less than
+2 in ``2^17``, worth less than 2; and the floor loses less than 1. The clamp
+at ``2^16`` only applies when ``t`` is 1. So ``t`` lies in ``[T, T + 4) /
+2^16``. Moving the point by ``4 / 2^16`` of a pixel along the side changes
+edge ``j`` by at most ``4 |s_j| * 2^-8`` in the units of ``E``, which is
+``4 |s_j|`` in the units of ``F_j``, and changes the depth by at most
+``4 |g|`` in the units of ``W``. So a true crossing inside the other two
+edges is always accepted, and its true depth lies in ``[lo, hi]``. A point
+accepted in error lies within that distance of the triangle and only widens
+the range.
+
+Reduction and conversion
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``LO`` the least ``lo`` and ``HI`` the greatest ``hi`` over all
+candidates::
+
+    lo30 = floor(LO / 2^8)
+    hi30 = ceil(HI / 2^8)
+    zmin = clamp(floor(lo30 * (2^24 - 1) / 2^30), 0, 2^24 - 1)
+    zmax = clamp(ceil(hi30 * (2^24 - 1) / 2^30), 0, 2^24 - 1)
+
+A pixel with no candidate (a partial pixel that the triangle misses) gives the
+empty range ``zmin = 2^24 - 1``, ``zmax = 0``, which is the identity of the
+fold below. Every rounding widens the range, so no bound is tighter than the
+exact minimum and maximum of the plane over the pixel's part of the triangle.
+
+Screen-tile bounds and the cache
+--------------------------------
+
+The ranges of one coverage record (one triangle on one screen tile) fold into
+one update, ``zmin`` by minimum and ``zmax`` by maximum. An update with the
+empty range is applied like any other.
+
+The cache has eight banks of 256 entries. Screen tile ``(x, y)`` maps to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - bank
+     - ``{y[0], x[1:0]}``
+   * - index
+     - ``{y[4:1], x[5:2]}``
+   * - tag
+     - ``{y[10:5], x[10:6]}``, 11 bits
+
+An entry is 64 bits: ``valid`` (bit 59), ``tag`` (58:48), ``zmax`` (47:24)
+and ``zmin`` (23:0); bits 63:60 are zero. An update reads the entry at its
+index and then:
+
+* on a valid entry with an equal tag, writes the entry with ``min`` of the
+  two ``zmin`` and ``max`` of the two ``zmax``;
+* on a valid entry with another tag, sends the old entry to the depth unit
+  (its screen tile is rebuilt from tag, index and bank) and writes the update
+  as the new entry;
+* on an invalid entry, writes the update as the new entry.
+
+Updates to one bank apply in the order that their records were accepted, so
+updates to one screen tile apply in triangle order.
+
+Flush. A coverage record with the flush command is ordered behind every
+earlier record. Every bank then sends each valid entry to the depth unit and
+invalidates it, and records behind the flush wait for every bank's walk.
+``STATUS.flush_done`` is set when all banks have finished.
+
+Invalidate. Writing 1 to ``CONTROL.invalidate`` stops coverage intake. The
+records already accepted (the skid buffer included) reach their banks, then
+every bank invalidates all entries without sending them, and intake resumes.
+``STATUS.invalidate_busy`` is 1 from the write until the walk ends.
+
+Initialization. After reset every bank invalidates its 256 entries. The
+coverage and setup ports accept nothing until then, and
+``STATUS.initialized`` reads 0 until then.
+
+Flush, invalidate and initialization also clear the forwarding state of every
+bank.
+
+Depth-unit order. Evictions of one bank leave in the order they were made, so
+evictions of one screen tile leave in order. The order between banks is free.
+
+Coverage and triangles
+----------------------
+
+Setup packets are stored in arrival order. A pixel record belongs to the
+oldest triangle that is not yet closed, and the record with ``last`` set
+closes it. A pixel record waits in the coverage queue until its triangle's
+packet has arrived. A flush record belongs to no triangle and does not close
+one. A record with both masks empty deals nothing and opens no lane; when it
+is a triangle's last record it still closes the triangle.
+
+A mask bit ``k`` is pixel ``(px, py) = (k mod 8, k div 8)``. A pixel whose
+full and partial bits are both set is a partial pixel.
+
+Dealing
+-------
+
+A record's partial pixels, in mask order, are dealt first, then its full
+pixels. Partial pixel ``j`` of a record goes to tile ``(P0 + j) mod 8`` and
+full pixel ``j`` to tile ``(F0 + j) mod 8``, where ``P0`` and ``F0`` are the
+two rotation pointers. After the record, ``P0`` advances by the record's
+partial count and ``F0`` by its full count, modulo 8. Both start at 0 after
+reset. In each cycle the dealer sends up to eight consecutive pixels of one
+kind, at most one to each tile, and stops at a tile that has no credit.
+
+A dealt pixel carries ``last`` when it is its tile's last pixel of the
+record. The lane's participating tiles are the tiles that received at least
+one pixel.
+
+Packet broadcast and release
+----------------------------
+
+Before a triangle's first pixel is dealt, its packet is sent to all eight
+tiles in two beats of 256 bits (low half first) into one of the E entries of
+every tile's packet store. A triangle with no pixels is never broadcast. When
+a broadcast triangle's last record has been dealt, each tile gets an end
+marker: on its last pixel of that record, or as a token with no pixel. A tile
+releases the entry, and sends a release to the top, when the marker leaves
+the tile's packet-read stage. An entry is allocated again once all eight
+tiles have released it. The setup slot is freed at the triangle's last
+record.
+
+Derivation of E. With triangles of eight partial pixels, one for each tile,
+a triangle arrives every 3 cycles at N = 4. An entry lives from allocation
+through the broadcast (2 cycles), the transport to the tile (2), the input
+queue and packet-read stage (2), the release back to the top (2) and the
+count of releases (1), about 9 cycles with empty queues, plus queue waiting.
+Eight entries cover 24 cycles of lifetime at one triangle every 3 cycles,
+which leaves the tile's 8-entry queue room to absorb jitter.
+
+Reduction lanes
+---------------
+
+The dealer opens a lane for each record that deals at least one pixel, and
+for each flush record, in coverage order. A lane holds the screen tile, the
+participating tiles and whether it is a flush. A lane folds every tile result
+that carries its number, and is complete once each participating tile has
+returned its result marked ``last``. A flush lane is complete when it is
+opened. Tiles are never stalled: a lane takes one result from every tile in
+every cycle.
+
+Derivation of L. A lane lives from dealing to retirement. At N = 4 that is 2
+cycles of transport, about 3 of queue and sequencing, the tile's pipeline, 2
+cycles back, 2 cycles of folding and 1 of retirement, about 22 cycles. The
+required rate is one triangle every 3 cycles; small triangles that straddle a
+screen-tile boundary give two records each, so up to two lanes open every 3
+cycles, and ``22 * 2 / 3`` is about 15 lanes. Sixteen lanes are used.
+
+Retirement and banks
+--------------------
+
+Complete lanes retire in the order they were opened, up to eight in a cycle,
+stopping at a lane whose bank is already taken in that cycle or whose bank
+queue is full. A flush lane needs every bank. The 8x8 crossbar steers each
+retiring lane to its bank's queue.
+
+Each bank owns one single-port 256x64 SRAM. An update takes a read cycle and a
+write cycle; the port gives writes priority, so a bank applies one update
+every two cycles under load. The read of an update can come before the write
+of the update ahead of it. Each update that enters the read stage compares its
+index with the update in the merge stage; on a match the older update's merged
+entry, tag included, replaces the SRAM read data in the next cycle. A bank
+stalls while its eviction queue is full.
+
+Latency
+-------
+
+The uncontended latency from a screen tile's last tile result to its cache
+write is 8 cycles, against the limit of 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - tile result register
+   * - 1
+     - channel register slice
+   * - 2
+     - center input register
+   * - 3
+     - lane fold, eight inputs to two
+   * - 4
+     - lane fold and accumulate, lane complete
+   * - 5
+     - retirement and crossbar into the bank queue
+   * - 6
+     - SRAM read
+   * - 7
+     - merge into the merge register
+   * - 8
+     - SRAM write
+
+Throughput
+----------
+
+A partial pixel costs a tile ``PARTIAL_CYCLES`` cycles and a full pixel one
+cycle. At N = 4 the eight tiles sustain 8 partial pixels every 3 cycles, 2,667
+per 1,000 cycles. The dealer (8 pixels a cycle), the broadcast (one triangle
+every 2 cycles), the packet-store entries, the lanes and the banks (one update
+every 2 cycles each) all exceed that rate on triangles of eight or more
+partial pixels.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks everything except the register front end, which runs on
+``clk_reg``. The two are asynchronous. ``rst_n`` and ``rst_reg_n`` are active
+low.
+
+``rst_n`` passes a two-flop synchronizer at the center and a pipeline of
+registers to the center and to every tile, so that all leave reset in the same
+cycle. Control flops have synchronous resets; datapath flops have none. While
+the core is in reset or initializing, the coverage and setup ports accept
+nothing. The register port refuses only during reset of either domain.
+
+Each domain's reset is also synchronized into the other domain, where it
+returns that domain's half of the register handshake to idle. A reset of
+``clk`` alone clears the core and its register file; a register access in
+flight is then acknowledged after the core leaves reset, with the read data of
+the register as it reads after reset. A reset of ``clk_reg`` alone clears the
+front end's ``clk_reg`` half and drops ``reg_ack``; the core abandons an
+access whose request it has not yet taken, and completes one that it has.
+
+Minimum reset lengths: ``rst_n`` low for 16 ``clk`` cycles and 4 ``clk_reg``
+cycles; ``rst_reg_n`` low for 4 ``clk_reg`` cycles and 16 ``clk`` cycles.
+Both lengths cover the two-flop synchronizers of both domains and the reset
+pipeline.
+
+Test
+----
+
+Scan is full: every flop is a scan flop, chains hold at most 1,500 flops of
+one clock, and ``scan_en`` drives every clock gate's test enable.
+``test_mode`` bypasses the reset synchronizers. The tile has
+``TILE_SCAN_CHAINS`` chains and the top passes them to its own ports, followed
+by the top's ``TOP_SCAN_CHAINS`` chains.
