@@ -221,8 +221,9 @@ The pairs are numbered ``p = 4 i + side``, 0 to 11. The evaluation of pair
        A' = A << (9 - n)      when n < 9
 
    so ``A' < 2^17``.
-3. Crossing parameter: ``T = min(floor(A' * m / 2^17), 2^16)``, the distance
-   from ``a`` along the side in 1/65536 pixel.
+3. Crossing parameter: ``T = floor(A' * m / 2^17)``, the distance from ``a``
+   along the side in 1/65536 pixel. Since ``A' <= |d| 2^(17-n)`` and ``m <
+   2^(n+16) / |d|``, ``T`` is below ``2^16`` and fits 16 bits.
 4. Inside test: for each other edge ``j``, with ``s_j`` from the table::
 
        F_j = E_j(a) * 2^8 + s_j * T
@@ -239,15 +240,17 @@ Error bound. Write ``t`` for the exact crossing parameter ``A / (256 |d|)``.
 Each of the three roundings in steps 2 and 3 rounds down, and together they
 lose less than 4 units of ``2^-16``: the shift of ``A`` loses less than one
 unit of ``A'``, worth ``m / 2^17 < 1``; the rounding of ``m`` loses less than
-2 in ``2^17``, worth less than 2; and the floor loses less than 1. The clamp
-at ``2^16`` only applies when ``t`` is 1. So ``t`` lies in ``[T, T + 4) /
-2^16``. Moving the point by ``4 / 2^16`` of a pixel along the side changes
+2 in ``2^17``, worth less than 2; and the floor loses less than 1. So ``t``
+lies in ``[T, T + 4) / 2^16``. Moving the point by ``4 / 2^16`` of a pixel along the side changes
 edge ``j`` by at most ``4 |s_j| * 2^-8`` in the units of ``E``, which is
 ``4 |s_j|`` in the units of ``F_j``, and changes the depth by at most
 ``4 |g|`` in the units of ``W``. So a true crossing inside the other two
 edges is always accepted, and its true depth lies in ``[lo, hi]``. A point
-accepted in error lies within that distance of the triangle and only widens
-the range.
+accepted in error lies on edge ``i`` within that tolerance of the lines of the
+other two edges. Near a sharp vertex such a point can lie well outside the
+triangle, so the range can widen up to the plane's range over the pixel, and a
+partial pixel that the triangle misses can still give a range. Every result
+stays conservative.
 
 Reduction and conversion
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -260,7 +263,7 @@ candidates::
     zmin = clamp(floor(lo30 * (2^24 - 1) / 2^30), 0, 2^24 - 1)
     zmax = clamp(ceil(hi30 * (2^24 - 1) / 2^30), 0, 2^24 - 1)
 
-A pixel with no candidate (a partial pixel that the triangle misses) gives the
+A pixel with no candidate gives the
 empty range ``zmin = 2^24 - 1``, ``zmax = 0``, which is the identity of the
 fold below. Every rounding widens the range, so no bound is tighter than the
 exact minimum and maximum of the plane over the pixel's part of the triangle.
@@ -270,7 +273,9 @@ Screen-tile bounds and the cache
 
 The ranges of one coverage record (one triangle on one screen tile) fold into
 one update, ``zmin`` by minimum and ``zmax`` by maximum. An update with the
-empty range is applied like any other.
+empty range is applied like any other: it can allocate an entry, evict
+another tile's entry, and leave the cache later as the empty range, which the
+depth unit reads as a screen tile with no depth.
 
 The cache has eight banks of 256 entries. Screen tile ``(x, y)`` maps to:
 
@@ -308,7 +313,9 @@ invalidates it, and records behind the flush wait for every bank's walk.
 Invalidate. Writing 1 to ``CONTROL.invalidate`` stops coverage intake. The
 records already accepted (the skid buffer included) reach their banks, then
 every bank invalidates all entries without sending them, and intake resumes.
-``STATUS.invalidate_busy`` is 1 from the write until the walk ends.
+``STATUS.invalidate_busy`` is 1 from the write until the walk ends. An
+invalidate waits behind a pixel record whose setup packet has not arrived.
+An invalidated entry is written as zero.
 
 Initialization. After reset every bank invalidates its 256 entries. The
 coverage and setup ports accept nothing until then, and
