@@ -1,0 +1,3 @@
+rtl/dbg_pkg.sv
+model/dbg_model_pkg.sv
+model/dbg_top_model_pkg.sv
