@@ -9,7 +9,6 @@ package dbg_model_pkg;
   typedef logic signed [GRAD_BITS-1:0] dbg_gradient_t;
 
   localparam int UNORM_MAX = (1 << UNORM_BITS) - 1;
-  localparam dbg_wide_t T_ONE = 1 << 16;
   localparam int T_SLACK = 4;
 
   typedef struct packed {
@@ -394,8 +393,6 @@ package dbg_model_pkg;
       else
         scaled = distance << (9 - n);
       t = floor_shift(scaled * m, 17);
-      if (t > T_ONE)
-        t = T_ONE;
       detail.pair_t[p] = t;
 
       for (int k = 0; k < 2; k++) begin
