@@ -402,13 +402,31 @@ stopping at a lane whose bank is already taken in that cycle or whose bank
 queue is full. A flush lane needs every bank. The 8x8 crossbar steers each
 retiring lane to its bank's queue.
 
-Each bank owns one single-port 256x64 SRAM. An update takes a read cycle and a
-write cycle; the port gives writes priority, so a bank applies one update
-every two cycles under load. The read of an update can come before the write
-of the update ahead of it. Each update that enters the read stage compares its
-index with the update in the merge stage; on a match the older update's merged
-entry, tag included, replaces the SRAM read data in the next cycle. A bank
-stalls while its eviction queue is full.
+Each bank owns one single-port 256x64 SRAM behind a four-entry command queue.
+An update takes a read cycle and a write cycle two cycles later; the port
+gives writes priority, so under load a bank issues two reads and then two
+writes, one update every two cycles. The read of an update can come before the
+write of the update ahead of it, but never before the write of the one ahead
+of that, so the merge stage is the only stage to compare with. The index and
+tag compares with the merge stage are registered in the read cycle; on an
+index match the merge stage takes the older update's merged entry, tag
+included, in place of the SRAM read data. Only the compare of the read data's
+tag stays in the forward loop.
+
+Every read reserves a slot in the bank's four-entry eviction queue and is
+issued only while a slot is free; the write turns the reservation into an
+entry when it makes a victim and releases it otherwise. A bank therefore
+never drops an eviction and stalls only at its read stage.
+
+A flush or invalidate at the head of the command queue starts a walk that
+takes the place of the read stage. A flush walk reads and rewrites every
+index and sends each valid entry to the eviction queue; an invalidate walk and
+the walk after reset write one index a cycle without reading. Walk entries
+pass through the merge register as invalid entries, which clears the
+forwarding state: an update that reads while the walk's last entry is in the
+merge stage gets that invalid entry. A bank reports a walk done after its
+last write; evictions that the walk made can still be queued then. A command
+is not taken in a cycle in which the queue is full, even if it pops.
 
 Latency
 -------
@@ -439,6 +457,28 @@ write is 8 cycles, against the limit of 9:
      - merge into the merge register
    * - 8
      - SRAM write
+
+Model checking
+^^^^^^^^^^^^^^
+
+The bank's ordered read-modify-write was model-checked before its RTL was
+written, with two Murphi models that ``make model`` runs. The message model
+has the retirement side, one bank and the depth unit with back-pressure, three
+screen tiles (two on one index), three updates, a two-entry command queue, a
+one-entry eviction queue, a flush in mid-run, an invalidate and a final flush;
+a message that a state does not expect is an error. The pipeline model has the
+bank cycle by cycle with its queues, stages, single port, forward, walks and
+eviction reservation, at four updates, a two-entry command queue and a
+two-entry eviction queue, with the depth unit's ready free in every cycle.
+They check data (every write equals an in-order reference cache), order per
+screen tile, that every update leaves exactly once after the final flush
+unless an invalidate dropped it, and that the drained state stays reachable.
+Both leave out the rest of the 256-entry walk (two indices stand in for it)
+and real bound values, which are modelled as the set of updates folded into an
+entry. Each model was seen to fail on planted faults (no forward, forward on
+an equal tag only, no eviction reservation, forward that skips walk entries,
+a flush reported done at the start of its walk), and each counterexample is a
+directed bench case.
 
 Throughput
 ----------
