@@ -24,10 +24,10 @@ the eight cache banks, the register file and the eight tile instances.
      - value
      - meaning
    * - ``CROSS_EVALUATORS`` (N)
-     - 4 (2 to 6)
+     - 2 (planned 4, accepted 2 to 6)
      - crossing evaluators per tile
    * - ``PARTIAL_CYCLES``
-     - ceil(12 / N), 3 at N = 4
+     - ceil(12 / N), 6 at N = 2
      - tile cycles spent on a partial pixel
    * - ``TILES``
      - 8
@@ -52,7 +52,10 @@ the eight cache banks, the register file and the eight tile instances.
      - scan chains of the top's own flops
 
 The parameters stand in ``dbg_pkg``. The tile is instantiated without
-parameter overrides.
+parameter overrides. N is set by the rule that the total cell count come
+nearest 320,000: the first synthesis gave a tile of 71,844 cells at N = 4,
+63,373 at N = 3 and 55,521 at N = 2 (run record ``trial-synthesis``), so
+N = 2 is nearest, although every N overshoots.
 
 Number formats
 --------------
@@ -484,8 +487,11 @@ Throughput
 ----------
 
 A partial pixel costs a tile ``PARTIAL_CYCLES`` cycles and a full pixel one
-cycle. At N = 4 the eight tiles sustain 8 partial pixels every 3 cycles, 2,667
-per 1,000 cycles. The dealer (8 pixels a cycle), the broadcast (one triangle
+cycle. At N = 4 the eight tiles would sustain 8 partial pixels every 3 cycles,
+2,667 per 1,000 cycles, which is the rate that the throughput goal of 2,660
+was written for. At N = 2 they sustain 8 every 6 cycles, 1,333 per 1,000
+cycles, so that goal is not met and stands open until it is restated for
+N = 2. The dealer (8 pixels a cycle), the broadcast (one triangle
 every 2 cycles), the packet-store entries, the lanes and the banks (one update
 every 2 cycles each) all exceed that rate on triangles of eight or more
 partial pixels.

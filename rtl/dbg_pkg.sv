@@ -1,7 +1,7 @@
 package dbg_pkg;
 
   // size
-  localparam int CROSS_EVALUATORS = 4;
+  localparam int CROSS_EVALUATORS = 2;
   localparam int PARTIAL_CYCLES = (12 + CROSS_EVALUATORS - 1) / CROSS_EVALUATORS;
 
   // structure
