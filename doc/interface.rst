@@ -267,10 +267,12 @@ Where requests meet
      - both are taken; a pixel record whose triangle's packet is still in the
        setup skid buffer waits for it
    * - reset of ``clk`` during a register access
-     - the access is acknowledged after the core leaves reset
+     - an access not yet performed, or whose acknowledge the reset cleared
+       before ``clk_reg`` saw it, is performed after the core leaves reset;
+       one already acknowledged completes with its data from before the reset
    * - reset of ``clk_reg`` during a register access
-     - ``reg_ack`` falls with the reset; a write that the core has taken is
-       performed
+     - ``reg_ack`` falls on the third ``clk_reg`` edge of the reset; a request
+       that reached the core before the reset is still performed
 
 Tile ports
 ----------

@@ -509,18 +509,26 @@ cycle. Control flops have synchronous resets; datapath flops have none. While
 the core is in reset or initializing, the coverage and setup ports accept
 nothing. The register port refuses only during reset of either domain.
 
-Each domain's reset is also synchronized into the other domain, where it
-returns that domain's half of the register handshake to idle. A reset of
-``clk`` alone clears the core and its register file; a register access in
-flight is then acknowledged after the core leaves reset, with the read data of
-the register as it reads after reset. A reset of ``clk_reg`` alone clears the
-front end's ``clk_reg`` half and drops ``reg_ack``; the core abandons an
-access whose request it has not yet taken, and completes one that it has.
+The front end's reset is also synchronized into ``clk``, where it stops the
+core from taking new register accesses. A reset of ``clk`` alone clears the
+core and its register file but not the ``clk_reg`` half of the front end. An
+access that the core has not performed, or whose acknowledge the reset cleared
+before ``clk_reg`` saw it, is performed after the core leaves reset, on the
+registers as they are after reset. An access whose acknowledge ``clk_reg`` has
+already seen is completed with the data read before the reset, which can
+happen while ``rst_n`` is still low. A reset of ``clk_reg`` alone clears the
+``clk_reg`` half and drops ``reg_ack`` on the third ``clk_reg`` edge after
+``rst_reg_n`` falls; an access whose request reached the core before that
+reset is still performed. The access word is taken at the ``clk_reg`` edge
+that first samples ``reg_req`` high.
 
 Minimum reset lengths: ``rst_n`` low for 16 ``clk`` cycles and 4 ``clk_reg``
 cycles; ``rst_reg_n`` low for 4 ``clk_reg`` cycles and 16 ``clk`` cycles.
-Both lengths cover the two-flop synchronizers of both domains and the reset
-pipeline.
+The ``clk_reg`` terms bind. A core reset must outlast the handshake of an
+access that the core performed just before it, about ``2 Tr + 5 Tc`` (23.7
+ns), or that access is performed a second time; a front-end reset must
+outlast an abandoned request in the core's synchronizer, about ``2 Tr + Tc``
+(20.7 ns). Four ``clk_reg`` cycles cover both with margin.
 
 Test
 ----
