@@ -153,12 +153,12 @@ Top-level ports
      - 1 in test; bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 72
+     - 80
      - ``clk``, ``clk_reg``
-     - chains 0 to 63: tile ``t`` chain ``c`` on ``8 t + c``; 64 to 71: top
+     - chains 0 to 63: tile ``t`` chain ``c`` on ``8 t + c``; 64 to 79: top
    * - ``scan_out``
      - out
-     - 72
+     - 80
      - ``clk``, ``clk_reg``
      - as ``scan_in``
 

@@ -48,7 +48,7 @@ the eight cache banks, the register file and the eight tile instances.
      - 8
      - scan chains of one tile
    * - ``TOP_SCAN_CHAINS``
-     - 8
+     - 16
      - scan chains of the top's own flops
 
 The parameters stand in ``dbg_pkg``. The tile is instantiated without
@@ -405,7 +405,7 @@ stopping at a lane whose bank is already taken in that cycle or whose bank
 queue is full. A flush lane needs every bank. The 8x8 crossbar steers each
 retiring lane to its bank's queue.
 
-Each bank owns one single-port 256x64 SRAM behind a four-entry command queue.
+Each bank owns one single-port 256x64 SRAM behind a two-entry command queue.
 An update takes a read cycle and a write cycle two cycles later; the port
 gives writes priority, so under load a bank issues two reads and then two
 writes, one update every two cycles. The read of an update can come before the
@@ -416,7 +416,7 @@ index match the merge stage takes the older update's merged entry, tag
 included, in place of the SRAM read data. Only the compare of the read data's
 tag stays in the forward loop.
 
-Every read reserves a slot in the bank's four-entry eviction queue and is
+Every read reserves a slot in the bank's two-entry eviction queue and is
 issued only while a slot is free; the write turns the reservation into an
 entry when it makes a victim and releases it otherwise. A bank therefore
 never drops an eviction and stalls only at its read stage.
@@ -460,6 +460,29 @@ write is 8 cycles, against the limit of 9:
      - merge into the merge register
    * - 8
      - SRAM write
+
+The other segments of an isolated update, counted from the cycle in which
+the coverage input register holds the record (the cycle after the transfer)
+with its packet already broadcast, at N = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - cycles
+   * - coverage input register to the tile's input register
+     - 9
+   * - tile input register to tile result register, full pixel
+     - 13
+   * - tile input register to tile result register, partial pixel
+     - 18
+   * - cache write to ``depth_valid`` of the victim it makes
+     - 2
+
+So an update of one full pixel that evicts an entry shows ``depth_valid`` 32
+cycles after its coverage transfer: 9 + 13 to the result, 8 to the write and 2
+to the port. A broadcast ahead of the first pixel adds cycles before the
+dealer and none after the result.
 
 Model checking
 ^^^^^^^^^^^^^^

@@ -17,7 +17,7 @@ package dbg_pkg;
 
   // scan
   localparam int TILE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 16;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // formats

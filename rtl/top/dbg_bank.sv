@@ -29,8 +29,8 @@ module dbg_bank
   output logic                  ev_update
 );
 
-  localparam int QUEUE_DEPTH = 4;
-  localparam int EVICT_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int EVICT_DEPTH = 2;
   localparam int INDEX_BITS = 8;
   localparam int COMMAND_BITS = 2 + INDEX_BITS + TAG_BITS + 2 * UNORM_BITS;
   localparam int EVICT_BITS = TAG_BITS + INDEX_BITS + 2 * UNORM_BITS;
