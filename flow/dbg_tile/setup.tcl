@@ -1,0 +1,10 @@
+set design dbg_tile
+set macro_lefs {}
+set macro_libs {}
+
+set target_utilization 0.68
+# repair, the scan_en tree and hold buffers still to come
+set growth 1.10
+
+set min_layer M2
+set max_layer M5

@@ -1,0 +1,521 @@
+set level $::env(LEVEL)
+set platform_dir $::env(PLATFORM_DIR)
+set failures 0
+
+# misses that signoff/pending lists, by key, are reported and do not fail
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $handle
+}
+set missed {}
+
+proc fail {topic text} {
+  set key ${topic}_$::level
+  dict set ::missed $key 1
+  if {$key in $::pending} {
+    puts "PEND $text ($key)"
+  } else {
+    puts "FAIL $text"
+    incr ::failures
+  }
+}
+
+proc pass {text} {
+  puts "ok   $text"
+}
+
+proc um {value} {
+  expr {$value / 1000.0}
+}
+
+# views
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+if {$level eq "dbg_top"} {
+  read_lef $platform_dir/lef/fakeram7_64x256.lef
+  read_lef $platform_dir/lef/fakeram_256x64.lef
+  read_lef build/dbg_tile/dbg_tile.lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# settings of each level
+if {$level eq "dbg_tile"} {
+  set max_signal_layer 4
+  set max_supply_layer 5
+  set utilization_range {0.55 0.70}
+  set scan_ports {0 8}
+} else {
+  set max_signal_layer 7
+  set max_supply_layer 9
+  set utilization_range {0.0 0.75}
+  set scan_ports {64 8}
+}
+
+proc layer_number {layer} {
+  scan [$layer getName] M%d number
+  return $number
+}
+
+# utilization of the rows
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+lassign $utilization_range low high
+set text [format "utilization %.1f%% of the free core (%.1f um2 of cells, core %.2f x %.2f um)" \
+  [expr {$utilization * 100}] $cell_area [um [$core dx]] [um [$core dy]]]
+if {$utilization < $low || $utilization > $high} {
+  fail utilization "$text, outside [expr {$low * 100}]% to [expr {$high * 100}]%"
+} else {
+  pass $text
+}
+
+# pin sides and layers
+proc pin_box {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [$box getTechLayer] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  return {}
+}
+
+proc pin_edge {x0 y0 x1 y1} {
+  global die_width die_height
+  if {$x0 <= 0.01} { return west }
+  if {$x1 >= $die_width - 0.01} { return east }
+  if {$y0 <= 0.01} { return south }
+  if {$y1 >= $die_height - 0.01} { return north }
+  return inside
+}
+
+# rules: pattern, edge, first and last share of that edge (from west or from south)
+if {$level eq "dbg_tile"} {
+  set pin_rules {
+    clk west 0.49 0.51
+    * west 0.0 1.0
+  }
+} else {
+  set pin_rules {
+    clk north 0.45 0.55
+    rst_n north 0.45 0.55
+    rast_* north 0.3333 0.6667
+    depth_* south 0.3333 0.6667
+    reg_* west 0.0 1.0
+    clk_reg west 0.0 1.0
+    rst_reg_n west 0.0 1.0
+    scan_* south outside 0
+    test_mode south outside 0
+  }
+}
+set misplaced 0
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  incr counted
+  set box [pin_box $bterm]
+  if {$box eq ""} {
+    fail pins "pin $name has no shape"
+    incr misplaced
+    continue
+  }
+  lassign $box layer x0 y0 x1 y1
+  if {[layer_number $layer] > $max_signal_layer} {
+    fail pins "pin $name is on [$layer getName]"
+    incr misplaced
+  }
+  set edge [pin_edge $x0 $y0 $x1 $y1]
+  foreach {pattern side first last} $pin_rules {
+    if {![string match $pattern $name]} continue
+    if {$side in {north south}} {
+      set share [expr {($x0 + $x1) / 2 / $die_width}]
+    } else {
+      set share [expr {($y0 + $y1) / 2 / $die_height}]
+    }
+    if {$first eq "outside"} {
+      set inside [expr {$share > 1.0 / 3 && $share < 2.0 / 3}]
+    } else {
+      set inside [expr {$share < $first || $share > $last}]
+    }
+    if {$edge ne $side || $inside} {
+      fail pins [format "pin %s is on the %s edge at %.3f of it, not %s %s-%s" $name $edge $share $side $first $last]
+      incr misplaced
+    }
+    break
+  }
+}
+if {!$misplaced} {
+  pass "$counted signal pins on their edges and layers"
+}
+
+# supply layers
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  set top 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL"} {
+        set top [expr {max($top, [layer_number $layer])}]
+      }
+    }
+  }
+  if {$top > $max_supply_layer} {
+    fail supply "supply [$net getName] reaches M$top"
+  } else {
+    pass "supply [$net getName] stays at or below M$max_supply_layer"
+  }
+}
+if {$level eq "dbg_tile"} {
+  foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    set box [expr {$bterm eq "NULL" ? "" : [pin_box $bterm]}]
+    if {$box eq "" || [[lindex $box 0] getName] ne "M5"} {
+      fail supply "$supply has no M5 pin"
+    } else {
+      pass "$supply pins on M5"
+    }
+  }
+}
+
+# macros at the top
+if {$level eq "dbg_top"} {
+  set core_low [um [$core yMin]]
+  set core_high [um [$core yMax]]
+  set middle [expr {$die_width / 2}]
+  set tiles {}
+  set setup_rams {}
+  set bank_rams {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set entry [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]] [$inst getOrient] [$inst getName]]
+    switch [[$inst getMaster] getName] {
+      dbg_tile { lappend tiles $entry }
+      fakeram7_64x256 { lappend setup_rams $entry }
+      fakeram_256x64 { lappend bank_rams $entry }
+    }
+  }
+
+  # tiles: flush with the core, facing the center, narrow channels
+  if {[llength $tiles] != 8} {
+    fail macros "[llength $tiles] tiles placed, not 8"
+  }
+  set tiles [lsort -real -index 0 $tiles]
+  set previous ""
+  foreach tile $tiles {
+    lassign $tile x0 x1 y0 y1 orient name
+    set want [expr {($x0 + $x1) / 2 < $middle ? "MY" : "R0"}]
+    if {$orient ne $want} {
+      fail macros "tile $name is $orient, not $want"
+    }
+    if {abs($y0 - $core_low) > 0.01 || abs($y1 - $core_high) > 0.01} {
+      fail macros "tile $name is not flush with the core's north and south edges"
+    }
+    if {$previous ne "" && [lindex $previous 1] < $middle && $x0 < $middle} {
+      set channel [expr {$x0 - [lindex $previous 1]}]
+      if {$channel > 12.0 || $channel < 0} {
+        fail macros [format "channel of %.2f um west of tile %s" $channel $name]
+      }
+    }
+    if {$previous ne "" && [lindex $previous 1] > $middle} {
+      set channel [expr {$x0 - [lindex $previous 1]}]
+      if {$channel > 12.0 || $channel < 0} {
+        fail macros [format "channel of %.2f um west of tile %s" $channel $name]
+      }
+    }
+    set previous $tile
+  }
+  pass "tiles checked for orientation, edges and channels"
+
+  # SRAMs: pin edges face each other in pairs
+  foreach {kind rams edge} [list setup $setup_rams north bank $bank_rams south] {
+    set rams [lsort -real -index 0 $rams]
+    foreach {west east} $rams {
+      if {[lindex $west 4] ne "MY" || [lindex $east 4] ne "R0"} {
+        fail macros "$kind SRAMs [lindex $west 5] and [lindex $east 5] do not face each other"
+      }
+    }
+    foreach ram $rams {
+      lassign $ram x0 x1 y0 y1 orient name
+      if {$edge eq "north" && abs($y1 - $core_high) > 0.01} {
+        fail macros "$kind SRAM $name is not at the north edge"
+      }
+      if {$edge eq "south" && abs($y0 - $core_low) > 0.01} {
+        fail macros "$kind SRAM $name is not at the south edge"
+      }
+    }
+    pass "[llength $rams] $kind SRAMs checked for orientation and edge"
+  }
+
+  # keep-outs around the SRAMs
+  set crowded 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach ram [concat $setup_rams $bank_rams] {
+      lassign $ram x0 x1 y0 y1
+      if {[um [$box xMax]] > $x0 - 1.0 && [um [$box xMin]] < $x1 + 1.0 &&
+          [um [$box yMax]] > $y0 - 1.0 && [um [$box yMin]] < $y1 + 1.0} {
+        incr crowded
+      }
+    }
+  }
+  if {$crowded} {
+    fail macros "$crowded cells within 1 um of an SRAM"
+  } else {
+    pass "no cell within 1 um of an SRAM"
+  }
+
+  if {abs($die_width / $die_height - 5.0) > 0.05} {
+    fail outline [format "outline %.2f x %.2f um is not 5:1" $die_width $die_height]
+  } else {
+    pass [format "outline %.2f x %.2f um" $die_width $die_height]
+  }
+}
+
+# scan chains
+proc load_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# loads behind buffers and inverters, and the ports that those nets reach
+proc driven_by_buffers {net} {
+  set nets [list $net]
+  set pins {}
+  set ::reached_ports {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      lappend ::reached_ports [$bterm getName]
+    }
+    foreach iterm [load_of $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+  }
+  return ""
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set plain 0
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    incr plain
+  }
+}
+if {$plain} {
+  fail scan_chains "$plain flops have no scan twin"
+}
+
+lassign $scan_ports first_chain chain_count
+set longest 0
+for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    fail scan_chains "scan ports of chain $chain are missing"
+    continue
+  }
+  set net [$in_term getNet]
+  set length 0
+  set clocks {}
+  set previous ""
+  while {1} {
+    set next [driven_by_buffers $net]
+    set scan_pin ""
+    foreach iterm $next {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set scan_pin $iterm
+      }
+    }
+    if {$scan_pin eq ""} break
+    set inst [$scan_pin getInst]
+    set name [$inst getName]
+    if {[dict get $scan_flops $name]} {
+      fail scan_chains "flop $name is on two chains"
+      break
+    }
+    dict set scan_flops $name 1
+    if {$previous ne "" && [regexp {^(.*)stage1(.*)$} $previous -> head tail] && $name ne "${head}stage2$tail"} {
+      fail scan_chains "chain $chain passes from synchronizer stage $previous to $name"
+    }
+    set previous $name
+    dict set clocks [clock_port [$inst findITerm CLK]] 1
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {[string match *stage1* $previous]} {
+    fail scan_chains "chain $chain ends on synchronizer stage $previous"
+  }
+  set reaches [expr {[lsearch -exact $::reached_ports "scan_out\[$chain\]"] >= 0}]
+  if {!$reaches} {
+    fail scan_chains "chain $chain does not end on scan_out\[$chain\]"
+  }
+  if {$length > 1500 || $length == 0} {
+    fail scan_chains "chain $chain has $length flops"
+  }
+  if {[dict size $clocks] != 1} {
+    fail scan_chains "chain $chain mixes clocks [dict keys $clocks]"
+  }
+  set longest [expr {max($longest, $length)}]
+  puts "     chain $chain: $length flops on [dict keys $clocks]"
+}
+set missing 0
+dict for {name seen} $scan_flops {
+  if {!$seen} {
+    incr missing
+  }
+}
+if {$missing} {
+  fail scan_chains "$missing scan flops are on no chain"
+} else {
+  pass "[dict size $scan_flops] scan flops on $chain_count chains, the longest $longest"
+}
+
+# the tiles' chains pass straight to top ports
+if {$level eq "dbg_top"} {
+  set passed 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "dbg_tile"} continue
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^scan_(in|out)\[(\d+)\]$} $pin -> way chain]} continue
+      set net [$iterm getNet]
+      set ports {}
+      if {$net ne "NULL" && $way eq "out"} {
+        driven_by_buffers $net
+        set ports $::reached_ports
+      }
+      # an input pin: back through buffers and inverters to the port
+      while {$net ne "NULL" && $way eq "in"} {
+        set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+        if {[llength $ports]} break
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$other getInst] getMaster] getName]]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq ""} break
+        set net [[$driver findITerm A] getNet]
+      }
+      if {![llength [lsearch -all -glob $ports "scan_$way\\\[*\\\]"]]} {
+        fail scan_chains "[$inst getName]/$pin does not reach a top scan port"
+      } else {
+        incr passed
+      }
+    }
+  }
+  pass "$passed tile scan pins on top ports"
+}
+
+# scan_en reaches every SE pin through a buffer tree
+set enable [[$block findBTerm scan_en] getNet]
+set reached 0
+foreach iterm [driven_by_buffers $enable] {
+  if {[[$iterm getMTerm] getName] eq "SE"} {
+    incr reached
+  }
+}
+set direct [llength [load_of $enable]]
+if {$reached < [dict size $scan_flops] || $direct > 64} {
+  fail scan_enable "scan_en reaches $reached of [dict size $scan_flops] SE pins, with $direct loads on the port's own net"
+} else {
+  pass "scan_en reaches every SE pin through buffers, $direct loads on the port's net"
+}
+
+# placed timing, from the flow's report
+set report [file join [file dirname $::env(DEF)] reports 3_place.timing.rpt]
+if {![file exists $report]} {
+  fail placed_setup "no timing report $report"
+} else {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {![regexp {setup_worst_slack_ps (\S+)} $text -> slack] || ![regexp {setup_tns_ps (\S+)} $text -> tns]} {
+    fail placed_setup "no setup slack in $report"
+  } elseif {$slack < 0} {
+    fail placed_setup "worst setup slack $slack ps, TNS $tns ps after placement"
+  } else {
+    pass "worst setup slack $slack ps after placement"
+  }
+}
+
+# a pending row of this script under which nothing fails
+foreach key $pending {
+  if {[regexp "^(\[a-z_\]+)_$level\$" $key -> topic] && ![dict exists $missed $key]} {
+    puts "FAIL pending row $key no longer fails: remove it"
+    incr failures
+  }
+}
+
+if {$failures} {
+  puts "$failures failed"
+  exit 1
+}
+puts "all passed, [dict size $missed] pending"

@@ -1,0 +1,6 @@
+import json
+import sys
+
+with open(sys.argv[1]) as handle:
+    design = json.load(handle)
+print(" ".join(design["files"]))

@@ -1,0 +1,37 @@
+include = "signoff/dbg_tile.limits.toml"
+design = "designs/dbg_tile.json"
+
+[files]
+synth = "build/dbg_tile/1_synth.v"
+def = "build/dbg_tile/6_final.def"
+gds = "build/dbg_tile/6_final.gds"
+
+# the top's transport gives each tile port half a period, two cycles each way with a channel slice between
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbg_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbg_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become SDFH after the floorplan and are stitched into the RTL's scan ports after the first global placement"
