@@ -60,7 +60,7 @@ if {$level eq "dbg_tile"} {
   set max_signal_layer 7
   set max_supply_layer 9
   set utilization_range {0.0 0.75}
-  set scan_ports {64 8}
+  set scan_ports {64 16}
 }
 
 proc layer_number {layer} {

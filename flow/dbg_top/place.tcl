@@ -12,8 +12,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # first placement, for the chain order
 global_placement -timing_driven -density $density
 
-# the top's own chains: seven on clk and one on clk_reg, after the tiles' 64
-stitch_scan_chains {{clk 64 7} {clk_reg 71 1}} scan_in scan_out 40.0
+# the top's own chains: fifteen on clk and one on clk_reg, after the tiles' 64
+stitch_scan_chains {{clk 64 15} {clk_reg 79 1}} scan_in scan_out 40.0
 
 # placement with the chains, then repair
 global_placement -timing_driven -incremental -density $density
