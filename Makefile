@@ -31,7 +31,7 @@ TOP_RTL := $(call design_files,dbg_top)
 
 .PHONY: all synth floorplan place tile-synth tile-floorplan tile-place tile-abstract \
         top-synth top-floorplan top-place check check-tile check-top early early-tile early-top \
-        design design-tile design-top equiv equiv-tile equiv-top model ci clean
+        design design-tile design-top equiv equiv-tile equiv-top model picture ci clean
 
 all: place
 
@@ -107,6 +107,12 @@ equiv-top: $(TOP)/3_place.v
 
 model:
 	$(MAKE) -C model/murphi model
+
+# layout pictures of the placed levels, drawn by KLayout
+KLAYOUT ?= klayout
+picture: $(TILE)/3_place.def $(TOP)/3_place.def $(TILE)/dbg_tile.lef
+	DEF=$(TILE)/3_place.def PNG=runs/pictures/dbg_tile_place.png WIDTH=300 $(KLAYOUT) -zz -r scripts/layout_picture.py
+	DEF=$(TOP)/3_place.def EXTRA_LEFS=$(TILE)/dbg_tile.lef PNG=runs/pictures/dbg_top_place.png $(KLAYOUT) -zz -r scripts/layout_picture.py
 
 ci: design place check early equiv
 

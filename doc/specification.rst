@@ -431,6 +431,28 @@ merge stage gets that invalid entry. A bank reports a walk done after its
 last write; evictions that the walk made can still be queued then. A command
 is not taken in a cycle in which the queue is full, even if it pops.
 
+Model checking
+^^^^^^^^^^^^^^
+
+The bank's ordered read-modify-write was model-checked before its RTL was
+written, with two Murphi models that ``make model`` runs. The message model
+has the retirement side, one bank and the depth unit with back-pressure, three
+screen tiles (two on one index), three updates, a two-entry command queue, a
+one-entry eviction queue, a flush in mid-run, an invalidate and a final flush;
+a message that a state does not expect is an error. The pipeline model has the
+bank cycle by cycle with its queues, stages, single port, forward, walks and
+eviction reservation, at four updates, a two-entry command queue and a
+two-entry eviction queue, with the depth unit's ready free in every cycle.
+They check data (every write equals an in-order reference cache), order per
+screen tile, that every update leaves exactly once after the final flush
+unless an invalidate dropped it, and that the drained state stays reachable.
+Both leave out the rest of the 256-entry walk (two indices stand in for it)
+and real bound values, which are modelled as the set of updates folded into an
+entry. Each model was seen to fail on planted faults (no forward, forward on
+an equal tag only, no eviction reservation, forward that skips walk entries,
+a flush reported done at the start of its walk), and each counterexample is a
+directed bench case.
+
 Latency
 -------
 
@@ -484,28 +506,6 @@ cycles after its coverage transfer: 9 + 13 to the result, 8 to the write and 2
 to the port. A broadcast ahead of the first pixel adds cycles before the
 dealer and none after the result.
 
-Model checking
-^^^^^^^^^^^^^^
-
-The bank's ordered read-modify-write was model-checked before its RTL was
-written, with two Murphi models that ``make model`` runs. The message model
-has the retirement side, one bank and the depth unit with back-pressure, three
-screen tiles (two on one index), three updates, a two-entry command queue, a
-one-entry eviction queue, a flush in mid-run, an invalidate and a final flush;
-a message that a state does not expect is an error. The pipeline model has the
-bank cycle by cycle with its queues, stages, single port, forward, walks and
-eviction reservation, at four updates, a two-entry command queue and a
-two-entry eviction queue, with the depth unit's ready free in every cycle.
-They check data (every write equals an in-order reference cache), order per
-screen tile, that every update leaves exactly once after the final flush
-unless an invalidate dropped it, and that the drained state stays reachable.
-Both leave out the rest of the 256-entry walk (two indices stand in for it)
-and real bound values, which are modelled as the set of updates folded into an
-entry. Each model was seen to fail on planted faults (no forward, forward on
-an equal tag only, no eviction reservation, forward that skips walk entries,
-a flush reported done at the start of its walk), and each counterexample is a
-directed bench case.
-
 Throughput
 ----------
 
@@ -518,6 +518,60 @@ N = 2. The dealer (8 pixels a cycle), the broadcast (one triangle
 every 2 cycles), the packet-store entries, the lanes and the banks (one update
 every 2 cycles each) all exceed that rate on triangles of eight or more
 partial pixels.
+
+Floorplan
+---------
+
+The macro is a strip with its long edges north and south, between the coarse
+rasterizer and the depth unit. Its height is the tile's height plus 4.05 um
+above and below; its width is five times its height. From west to east it
+holds a 5 um margin, four tiles with 10 um channels, the center, four tiles
+with 10 um channels and a 5 um margin. The western tiles are mirrored (MY)
+and the eastern ones placed as drawn (R0), so every tile's pin edge faces the
+center, and every tile is flush with the core's north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - tile
+     - 80.35 x 181.98 um
+     - 9,024 um² of cells after scan swap at about 62% placement density,
+       height solved so that the strip is 5:1 with a 216 um center
+   * - strip (die)
+     - 950.40 x 190.08 um
+     - 5:1
+   * - center
+     - 217.6 um wide
+     - two setup SRAMs (33.25 x 46.8 um) and eight bank SRAMs (16.72 x 42
+       um) with their logic
+
+The tile's signal pins are on its west edge in M4, its clock pin in the
+middle of that edge, and its supply pins are M5 straps; it routes on M1 to
+M5. In the center the two setup SRAMs sit at the north edge with their pin
+edges facing the dispatcher between them, under the rasterizer pins in the
+middle third of the north edge. The eight bank SRAMs stand along the south
+edge in four facing pairs, each pair's pins on a shared logic channel, with
+the depth-unit pins in the middle third of the south edge. The register port,
+``clk_reg`` and ``rst_reg_n`` are on the west edge, ``clk`` and ``rst_n`` at
+the north center, and the scan ports on the south edge outside the middle
+third, on the side of the tiles whose chains they carry. Taps in the short
+channel rows are added by script. The top routes signals on M1 to M7; M6 and
+M7 straps join the tiles' M5 and the center's grid to an M8 and M9 mesh that
+carries the macro's supply pins.
+
+Clocking
+--------
+
+``clk`` enters at the north center. The plan is a balanced spine east and west
+above the tiles, with the eight tile clock pins balanced to each other and the
+center's registers balanced to the mean tile register arrival, so that the
+skew across both levels stays within 120 ps; each bank SRAM's clock pin hangs
+on the leaf buffer of its merge register rather than on a tree of its own.
+``clk_reg`` has a small tree of its own at the west side. The clock trees are
+not built yet.
 
 Clocks and resets
 -----------------

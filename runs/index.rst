@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS with 5% derates and
+the specification's uncertainty, with ideal clocks before the clock tree.
+Figures of the top rest on the tile's views from its placed layout and on the
+SRAMs' typical-only Liberty, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um²)
+     - record
+   * - trial-synthesis
+     - dbg_tile
+     - synthesis, N = 4, 3, 2
+     - -32, -121, -67 (synthesis estimate)
+     -
+     -
+     -
+     -
+     - 10,286; 9,253; 8,238
+     - ``trial-synthesis.rst``
+   * - place-1
+     - dbg_tile
+     - placement, N = 2
+     - -8.6
+     - -86.3
+     - -5.9
+     - not routed
+     - not routed
+     - 9,530
+     - ``place-2.rst``
+   * - place-1
+     - dbg_top
+     - placement, 8 top chains
+     - -1.6
+     - -1.6
+     - -7.4
+     - not routed
+     - not routed
+     - 13,500
+     - ``place-2.rst``
+   * - place-2
+     - dbg_top
+     - placement, 16 top chains, two-entry bank queues
+     - +25.1
+     - 0
+     - -9.9
+     - not routed
+     - not routed
+     - 12,920
+     - ``place-2.rst``
