@@ -47,7 +47,7 @@ SRAMs' typical-only Liberty, so they are estimates.
      - -7.4
      - not routed
      - not routed
-     - 13,500
+     - not recorded
      - ``place-2.rst``
    * - place-2
      - dbg_top

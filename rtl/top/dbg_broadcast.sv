@@ -54,9 +54,9 @@ module dbg_broadcast
     end
   end
 
-  // Entries are allocated in turn, and every tile releases them in the
+  // entries are allocated in turn, and every tile releases them in the
   // order of its end markers, so only the entry under the pointer is
-  // checked. A start blocks the next cycle because each packet takes two
+  // checked. a start blocks the next cycle because each packet takes two
   // beats.
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -28,6 +28,7 @@ module dbg_cov_queue
 
   input  logic                       queue_space,
   output logic                       push,
+  output logic                       push_possible,
   output logic [1:0]                 push_kind,
   output logic                       push_end,
   output logic [ENTRY_BITS-1:0]      push_entry,
@@ -98,7 +99,7 @@ module dbg_cov_queue
   assign go_pixels = pixel_record & packet_ready & queue_space & (triangle_sent | bcast_can_start);
   assign go_empty = empty_record & (~head_last | (packet_ready & (~triangle_sent | queue_space)));
 
-  // Intake is already stopped. The invalidate goes behind the last accepted
+  // intake is already stopped. the invalidate goes behind the last accepted
   // record once the skid buffer is empty and no transfer is in this cycle.
   assign go_invalidate = invalidate_busy & ~invalidate_issued & ~head_valid & ~rast_cov_ready & queue_space;
 
@@ -107,6 +108,7 @@ module dbg_cov_queue
   assign close = (go_pixels | go_empty) & head_last;
 
   assign push = go_flush | go_pixels | (go_empty & head_last & triangle_sent) | go_invalidate;
+  assign push_possible = head_valid | (invalidate_busy & ~invalidate_issued);
   assign push_end = ~head_flush & head_last & ~go_invalidate;
   assign push_entry = triangle_sent ? triangle_entry : bcast_next_entry;
   assign push_full = head_full;

@@ -63,7 +63,7 @@ module dbg_dealer
     end
   end
 
-  // Records outstanding in each tile queue. The count takes the records
+  // records outstanding in each tile queue. the count takes the records
   // sent in the last cycle one cycle late and room adds them back, so that
   // the count stays out of the dealing loop.
   logic [TILES-1:0][3:0] outstanding;
@@ -83,9 +83,7 @@ module dbg_dealer
     end
   end
 
-  // record state
-  // partial_left and full_left hold each tile's pixels still to be dealt
-  // from the record. Both start from the head's shares in its first cycle.
+  // record state, pixels still owed to each tile
   logic                  first;
   logic [TILES-1:0][3:0] partial_left;
   logic [TILES-1:0][3:0] full_left;
@@ -142,9 +140,9 @@ module dbg_dealer
     assign ready[t] = (left[t] != 4'd0) & room[t];
   end
 
-  // A tile is dealt when every tile from the start tile up to it is ready.
-  // The next start is the first tile that is not, or the same tile when all
-  // eight were dealt. Tiles that are not ready because the kind is used up
+  // a tile is dealt when every tile from the start tile up to it is ready.
+  // the next start is the first tile that is not, or the same tile when all
+  // eight were dealt. tiles that are not ready because the kind is used up
   // lie after the last pixel, so the start ends on the record's rotation
   // plus its count.
   logic [TILES-1:0] run;
@@ -187,7 +185,7 @@ module dbg_dealer
   logic [TILES-1:0] token_tile;
   logic             record_done;
 
-  // The tiles still owed a pixel form one run from the start tile, so the
+  // the tiles still owed a pixel form one run from the start tile, so the
   // kind ends in this cycle when none is owed two and all of them are ready.
   for (genvar t = 0; t < TILES; t++) begin : g_done
     assign tile_done[t] = (left[t] == 4'd0) | ((left[t] == 4'd1) & room[t]);
@@ -314,9 +312,10 @@ module dbg_dealer
 
   logic deal_clk;
 
+  // the gate opens on any active cycle, which covers every send
   dbg_clock_gate u_deal_gate (
     .clk     (clk),
-    .enable  (send != '0),
+    .enable  (active),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (deal_clk)

@@ -8,6 +8,7 @@ module dbg_dealer_queue
   input  logic                       scan_en,
 
   input  logic                       push,
+  input  logic                       push_possible,
   input  logic [1:0]                 push_kind,
   input  logic                       push_end,
   input  logic [ENTRY_BITS-1:0]      push_entry,
@@ -50,7 +51,7 @@ module dbg_dealer_queue
     return sum;
   endfunction
 
-  // Start of each mask row 1 to 7, and the total as row 8. Rows are summed
+  // start of each mask row 1 to 7, and the total as row 8. rows are summed
   // as a tree to keep the adder depth at three.
   function automatic logic [8:1][6:0] row_starts(input logic [7:0][3:0] rows);
     logic [6:0] pair01;
@@ -75,7 +76,7 @@ module dbg_dealer_queue
     return starts;
   endfunction
 
-  // Pixels of one kind that each tile receives from a record, given the
+  // pixels of one kind that each tile receives from a record, given the
   // record's count and the tile that takes its first pixel.
   function automatic logic [TILES-1:0][3:0] shares(input logic [6:0] count, input logic [2:0] rotation);
     logic [TILES-1:0][3:0] result;
@@ -103,9 +104,12 @@ module dbg_dealer_queue
 
   assign full_only = push_full & ~push_partial;
 
+  // stage a loads in every cycle that may push, since the push decision is
+  // too late for the gate. a record already in stage a moves on to stage b
+  // in the same edge.
   dbg_clock_gate u_a_gate (
     .clk     (clk),
-    .enable  (push),
+    .enable  (push_possible),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (a_clk)
@@ -170,8 +174,7 @@ module dbg_dealer_queue
     end
   end
 
-  // Both rotations are carried across records here, in record order, so
-  // that every record knows the tile of its first pixel of each kind.
+  // rotations carried across records
   logic [2:0] partial_rotation;
   logic [2:0] full_rotation;
 
@@ -217,8 +220,8 @@ module dbg_dealer_queue
 
   assign load = (count != '0) & (~head_valid | take);
 
-  // Stages a and b never wait, so a push needs a queue entry reserved for
-  // it. Space leaves out this cycle's load to keep the dealer's take off
+  // stages a and b never wait, so a push needs a queue entry reserved for
+  // it. space leaves out this cycle's load to keep the dealer's take off
   // this path, which costs at most one cycle of space.
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -93,6 +93,7 @@ module dbg_dispatch
   logic [ENTRY_BITS-1:0]      bcast_next_entry;
   logic                       queue_space;
   logic                       push;
+  logic                       push_possible;
   logic [1:0]                 push_kind;
   logic                       push_end;
   logic [ENTRY_BITS-1:0]      push_entry;
@@ -125,6 +126,7 @@ module dbg_dispatch
     .bcast_start      (read_start),
     .queue_space      (queue_space),
     .push             (push),
+    .push_possible    (push_possible),
     .push_kind        (push_kind),
     .push_end         (push_end),
     .push_entry       (push_entry),
@@ -183,6 +185,7 @@ module dbg_dispatch
     .rst                   (rst),
     .scan_en               (scan_en),
     .push                  (push),
+    .push_possible         (push_possible),
     .push_kind             (push_kind),
     .push_end              (push_end),
     .push_entry            (push_entry),

@@ -83,8 +83,8 @@ module dbg_setup_store
   assign packet_ready = stored != '0;
 
   // read schedule
-  // The low half is read in the cycle after read_start and the high half in
-  // the cycle after that. A slot closed by the same record can be written
+  // the low half is read in the cycle after read_start and the high half in
+  // the cycle after that. a slot closed by the same record can be written
   // again no earlier than two cycles after read_start, so both reads see the
   // old packet.
   logic                 read_low_now;
