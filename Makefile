@@ -91,12 +91,12 @@ early-tile: $(TILE)/3_place.def
 early-top: $(TOP)/3_place.def
 	$(SIGNOFF) run signoff/dbg_top.toml --early $<
 
-# sources and benches
+# sources, benches and mutants
 design: design-tile design-top
 design-tile:
-	$(SIGNOFF) run signoff/dbg_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dbg_tile.toml --only lock,design,bench,mutants -j $(THREADS)
 design-top:
-	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench,mutants -j $(THREADS)
 
 # the last netlist of each level against its RTL
 equiv: equiv-tile equiv-top
