@@ -52,7 +52,7 @@ runs carry the prefix ``tile:``.
        corners. The inside test accepts points within the crossing's error
        bound and each crossing depth is widened by it (specification,
        Crossing of an edge with a pixel side).
-     - tile run ``tile:corners``; exact-evaluation check in every bench run
+     - tile run ``tile:directed``; exact-evaluation check in every bench run
    * - DR-5
      - A triangle whose only record is empty is never broadcast and never
        frees its slot, so setup stalls after 64; an empty last record leaves
@@ -75,7 +75,7 @@ runs carry the prefix ``tile:``.
      - serious
      - The unorm conversion saturates (specification, Reduction and
        conversion).
-     - tile run ``tile:corners``; top run ``directed``
+     - tile run ``tile:directed``; top run ``directed``
    * - DR-8
      - If the tile synthesizes 15% over its estimate, the size rule picks
        N = 3, which gives 2,000 partial pixels per 1,000 cycles against the
@@ -130,7 +130,7 @@ runs carry the prefix ``tile:``.
      - serious
      - The packet carries the three vertices; edges are evaluated from them
        and the 368 used bits fit in 512 (specification, Setup packet).
-     - tile run ``tile:corners``; model self-test
+     - tile run ``tile:directed``; model self-test
    * - R2-2
      - Small triangles that straddle a screen-tile boundary open two lanes
        every 3 cycles; with lanes living about 21 cycles, eight lanes give

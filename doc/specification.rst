@@ -314,8 +314,10 @@ invalidates it, and records behind the flush wait for every bank's walk.
 ``STATUS.flush_done`` is set when all banks have finished.
 
 Invalidate. Writing 1 to ``CONTROL.invalidate`` stops coverage intake. The
-records already accepted (the skid buffer included) reach their banks, then
-every bank invalidates all entries without sending them, and intake resumes.
+records already accepted (the skid buffer included) reach their banks; the
+invalidate then follows the last of them through the record queue as a lane
+with no tiles. Every bank then invalidates all entries without sending them,
+and intake resumes.
 ``STATUS.invalidate_busy`` is 1 from the write until the walk ends. An
 invalidate waits behind a pixel record whose setup packet has not arrived.
 An invalidated entry is written as zero.
@@ -340,6 +342,12 @@ packet has arrived. A flush record belongs to no triangle and does not close
 one. A record with both masks empty deals nothing and opens no lane; when it
 is a triangle's last record it still closes the triangle.
 
+A record that is neither a flush nor its triangle's last record and has both
+masks empty is dropped when it is taken. Every other pixel record waits for
+its triangle's packet to be stored. Setup intake stays open during an
+invalidate, so that a record accepted ahead of its packet cannot block the
+walk; ``CONTROL.enable`` = 0 stops both ports.
+
 A mask bit ``k`` is pixel ``(px, py) = (k mod 8, k div 8)``. A pixel whose
 full and partial bits are both set is a partial pixel.
 
@@ -355,7 +363,10 @@ reset. In each cycle the dealer sends up to eight consecutive pixels of one
 kind, at most one to each tile, and stops at a tile that has no credit.
 
 A dealt pixel carries ``last`` when it is its tile's last pixel of the
-record. The lane's participating tiles are the tiles that received at least
+record. End-marker tokens go out in the record's first cycle to the tiles that
+get no pixel from it, each as soon as that tile has credit; a token carries
+the entry and ``pix_end`` and costs its tile one sequencer cycle, which can
+overlap the idle cycles after a partial pixel. The lane's participating tiles are the tiles that received at least
 one pixel.
 
 Packet broadcast and release
