@@ -68,7 +68,9 @@ runs carry the prefix ``tile:``.
        keeps its power-up value.
      - serious
      - The clock-gate wrapper ORs the reset into the enable.
-     - four-state reset simulation; gate-level runs from random starts
+     - every top-bench run in the simulator, four-state from an unknown
+       start (run ``place-2``); gate-level runs from random starts not yet
+       run
    * - DR-7
      - A vertex at depth 1.0 on a pixel side widens zmax to 1 + d, which
        wraps to 0; depth 0 wraps zmin to all ones.

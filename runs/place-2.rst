@@ -81,6 +81,10 @@ Sources and benches
     dbg_tile: PASS lock, PASS design (14 of 14), PASS bench
     figures: bench_tile_partial_pixels_per_kcycle=166 bench_tile_full_pixels_per_kcycle=1000
 
+The eight top-bench runs also passed in the four-state simulator, each from
+an unknown start, with the same figures (1,329 partial pixels per 1,000
+cycles, 13 cycles per edge record, 8 cycles from result to write).
+
 Not run: clock trees, routing, GDS, and the sign-off command's timing, layout
 and deck checks; hold and shift-mode repair; flat timing across the levels.
 
