@@ -59,3 +59,13 @@ SRAMs' typical-only Liberty, so they are estimates.
      - not routed
      - 12,920
      - ``place-2.rst``
+   * - tile-route-1
+     - dbg_tile
+     - detailed route, outside CI
+     - -17.6
+     - -1,565
+     - +9.2 (SS); -6.6 at FF, not repaired
+     - 5 gcell edges at global route
+     - 0
+     - 67.4% utilization
+     - ``tile-route-1.rst``
