@@ -30,6 +30,7 @@ TILE_RTL := $(call design_files,dbg_tile)
 TOP_RTL := $(call design_files,dbg_top)
 
 .PHONY: all synth floorplan place tile-synth tile-floorplan tile-place tile-abstract \
+        tile-cts tile-route \
         top-synth top-floorplan top-place check check-tile check-top early early-tile early-top \
         design design-tile design-top equiv equiv-tile equiv-top model picture ci clean
 
@@ -49,6 +50,20 @@ $(TILE)/2_floorplan.odb: $(TILE)/1_synth.v $(FLOW_COMMON) flow/strip.tcl flow/db
 
 $(TILE)/3_place.odb: $(TILE)/2_floorplan.odb flow/dbg_tile/place.tcl
 	$(call layout,dbg_tile,flow/dbg_tile/place.tcl,3_place)
+
+# clock tree and routing, outside ci, with the router on a fixed share of the cores
+ROUTE_THREADS ?= 4
+tile-cts: $(TILE)/4_cts.odb
+tile-route: $(TILE)/5_route.odb
+
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/dbg_tile/cts.tcl
+	$(call layout,dbg_tile,flow/dbg_tile/cts.tcl,4_cts)
+
+$(TILE)/5_route.odb: $(TILE)/4_cts.odb flow/dbg_tile/route.tcl
+	$(call layout,dbg_tile,flow/dbg_tile/route.tcl,5_route,THREADS=$(ROUTE_THREADS))
+
+$(TILE)/4_cts.def: $(TILE)/4_cts.odb ;
+$(TILE)/5_route.def $(TILE)/5_route.v $(TILE)/5_route.spef: $(TILE)/5_route.odb ;
 
 # the top's view of the tile, from its latest layout
 $(TILE)/dbg_tile.lef: $(TILE)/3_place.odb flow/dbg_tile/abstract.tcl
@@ -104,6 +119,15 @@ equiv-tile: $(TILE)/3_place.v
 	$(call prove_equal,dbg_tile,$(TILE_RTL),,)
 equiv-top: $(TOP)/3_place.v
 	$(call prove_equal,dbg_top,$(TOP_RTL),dbg_tile,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib)
+
+# scan shift and reset from an unknown state, on the placed netlists in the simulator
+.PHONY: scan-sim xcheck
+scan-sim: $(TILE)/3_place.v $(TOP)/3_place.v
+	SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_tile
+	SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_top
+xcheck: $(TILE)/3_place.v $(TOP)/3_place.v
+	SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh xcheck dbg_tile
+	SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh xcheck dbg_top
 
 model:
 	$(MAKE) -C model/murphi model
