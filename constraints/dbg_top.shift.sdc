@@ -29,10 +29,10 @@ set outside_core [at_mean_arrival clk]
 set outside_reg [at_mean_arrival clk_reg]
 
 # scan ports from the tester
-# chain 71 holds the register front end's clk_reg flops, every other chain is on clk
+# chain 79 holds the register front end's clk_reg flops, every other chain is on clk
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < 79} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -40,10 +40,10 @@ set_input_delay {*}$outside_core -max 1500 $core_scan_in
 set_input_delay {*}$outside_core -min 0 $core_scan_in
 set_output_delay {*}$outside_core -max 1500 $core_scan_out
 set_output_delay {*}$outside_core -min 0 $core_scan_out
-set_input_delay {*}$outside_reg -max 1500 [get_ports {scan_in[71]}]
-set_input_delay {*}$outside_reg -min 0 [get_ports {scan_in[71]}]
-set_output_delay {*}$outside_reg -max 1500 [get_ports {scan_out[71]}]
-set_output_delay {*}$outside_reg -min 0 [get_ports {scan_out[71]}]
+set_input_delay {*}$outside_reg -max 1500 [get_ports {scan_in[79]}]
+set_input_delay {*}$outside_reg -min 0 [get_ports {scan_in[79]}]
+set_output_delay {*}$outside_reg -max 1500 [get_ports {scan_out[79]}]
+set_output_delay {*}$outside_reg -min 0 [get_ports {scan_out[79]}]
 
 # functional ports keep their budgets
 set_input_delay {*}$outside_core -max 330 [get_ports {rast_setup_valid rast_setup_packet* rast_cov_valid rast_cov_x* rast_cov_y* rast_cov_full* rast_cov_partial* rast_cov_flush rast_cov_last}]

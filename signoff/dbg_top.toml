@@ -57,7 +57,7 @@ lib = { slow = "build/dbg_tile/dbg_tile_SS.lib", typical = "build/dbg_tile/dbg_t
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops become SDFH after the floorplan and are stitched into scan chains 64 to 71 after the first global placement"
+reason = "the top's own flops become SDFH after the floorplan and are stitched into scan chains 64 to 79 after the first global placement"
 
 # register front end
 [[crossing]]
