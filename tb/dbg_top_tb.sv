@@ -132,6 +132,31 @@ module dbg_top_tb;
       void'(add_custom(t, list));
     endfunction
 
+    // Right triangle over every screen tile with x + y below 190, so that any pixel there is covered
+    function triangle_t cover_triangle(real d0, real d1, real d2);
+      return make_triangle(0, 0, d0, 2048 * 200, 0, d1, 0, 2048 * 200, d2);
+    endfunction
+
+    function record_t pixel_record(int tx, int ty, int k, bit full);
+      record_t r = '0;
+      r.x = TILE_COORD_BITS'(tx);
+      r.y = TILE_COORD_BITS'(ty);
+      if (full)
+        r.full[k] = 1'b1;
+      else
+        r.partial[k] = 1'b1;
+      return r;
+    endfunction
+
+    // triangles of one to four pixels, so that packet-store entries turn over as fast as the broadcast allows
+    function void tiny_triangles(int count, int region_tiles);
+      for (int n = 0; n < count; n++) begin
+        int x = $urandom_range(8 * region_tiles * 256, 256);
+        int y = $urandom_range(8 * region_tiles * 256, 256);
+        void'(add_triangle(small_triangle(x, y, $urandom_range(500, 60))));
+      end
+    endfunction
+
     // Ground plane with slight relief, seen at a grazing angle. Rows are foreshortened to about one
     // pixel, so the triangles are slivers of about 6 x 1 pixels with no full pixel.
     function void mesh(int columns, int rows, int origin_x, int origin_y, output int fewest, output int full_pixels);
@@ -307,6 +332,7 @@ module dbg_top_tb;
   int last_cov_cycle = 0;
   int last_depth_cycle = 0;
   int evictions_base = 0;
+  int dropped_records = 0;
   logic [TILE_COORD_BITS-1:0] watch_x = '0;
   logic [TILE_COORD_BITS-1:0] watch_y = '0;
   int watch_cycle = -1;
@@ -477,7 +503,12 @@ module dbg_top_tb;
       if (cycle >= quiet_from && cycle < quiet_until)
         fail("coverage record accepted while the core is in reset or initializing");
       if (scoreboard_on) begin
-        model.push_record(cov_now.x, cov_now.y, cov_now.full, cov_now.partial, cov_now.flush, cov_now.last);
+        // The model holds an empty record that is not last until its packet arrives, where the design drops
+        // it at once. The record changes nothing else, so it is counted here and kept from the model.
+        if (!cov_now.flush && !cov_now.last && (cov_now.full | cov_now.partial) == 0)
+          dropped_records++;
+        else
+          model.push_record(cov_now.x, cov_now.y, cov_now.full, cov_now.partial, cov_now.flush, cov_now.last);
         shadow_record(cov_now, cov_owner);
       end
     end
@@ -597,7 +628,7 @@ module dbg_top_tb;
 
   task automatic check_counters(string what);
     expect_reg(ADDR_TRIANGLES, '1, model.triangles, {what, ", TRIANGLES"});
-    expect_reg(ADDR_RECORDS, '1, model.records, {what, ", RECORDS"});
+    expect_reg(ADDR_RECORDS, '1, model.records + dropped_records, {what, ", RECORDS"});
     expect_reg(ADDR_PARTIAL, '1, model.partial_pixels, {what, ", PARTIAL_PIXELS"});
     expect_reg(ADDR_FULL, '1, model.full_pixels, {what, ", FULL_PIXELS"});
     expect_reg(ADDR_UPDATES, '1, model.updates_applied, {what, ", UPDATES"});
@@ -666,6 +697,7 @@ module dbg_top_tb;
     holding_cov = 0;
     depth_held = 0;
     model.reset();
+    dropped_records = 0;
     shadow_clear();
   endfunction
 
@@ -1008,6 +1040,18 @@ module dbg_top_tb;
     traffic_on = 1;
     final_flush("after rst_n");
 
+    // core reset at several points of pixel traffic, each followed by checked traffic
+    for (int trial = 0; trial < 6; trial++) begin
+      stream.random_triangles(60, 12, 0, 0);
+      traffic_on = 1;
+      wait_cycles(150 + 23 * trial);
+      core_reset(length);
+      wait_initialized();
+      stream.random_triangles(20, 12, 0, 0);
+      traffic_on = 1;
+      final_flush($sformatf("traffic after rst_n in trial %0d", trial));
+    end
+
     // core reset started at each point of a register read's handshake
     for (int offset = 0; offset < 120; offset += 8) begin
       fork
@@ -1171,6 +1215,134 @@ module dbg_top_tb;
       void'(stream.add_triangle(make_triangle(cx + nx - ex, cy + ny - ey, 0.3, cx + nx + ex, cy + ny + ey, 0.5,
                                               cx + nx + ey, cy + ny - ex, 0.8)));
     end
+    drain(20000, "saturation and corners");
+
+    // single pixels in turn for every sign and magnitude order of the gradients; the tags alternate on one
+    // index, so that each pixel's range is evicted on its own
+    for (int g = 0; g < 12; g++) begin
+      real step_x = (g < 8) ? ((g % 2 == 0) ? 0.3 : -0.3) * ((g / 4 == 0) ? 1.0 : 0.3) : 0.0;
+      real step_y = (g < 8) ? (((g / 2) % 2 == 0) ? 0.3 : -0.3) * ((g / 4 == 0) ? 0.3 : 1.0) : 0.0;
+      if (g >= 8 && g % 2 == 0)
+        step_y = (g == 8) ? 0.25 : -0.25;
+      if (g >= 8 && g % 2 == 1)
+        step_x = (g == 9) ? 0.25 : -0.25;
+      t = stream.cover_triangle(0.5, 0.5 + step_x, 0.5 + step_y);
+      list.delete();
+      for (int n = 0; n < 24; n++)
+        list.push_back(stream.pixel_record(44 + 64 * (n % 2), 20, $urandom_range(63, 0), n < 16));
+      list[list.size() - 1].last = 1;
+      void'(stream.add_custom(t, list));
+    end
+    drain(20000, "gradient signs");
+
+    // the same for partial pixels of small triangles, with an eviction after each pixel
+    for (int g = 0; g < 16; g++) begin
+      record_t whole[$];
+      t = stream.small_triangle(2048 * (52 + g % 4) + 300, 2048 * 16 + 300, 2400);
+      t.gx = (g % 2 == 0) ? 36'sd53687091 : -36'sd53687091;
+      t.gy = ((g / 2) % 2 == 0) ? 36'sd21474836 : -36'sd21474836;
+      if (g >= 8) begin
+        t.gx = t.gx / 4;
+        t.gy = t.gy * 4;
+      end
+      triangle_records(t, whole);
+      list.delete();
+      foreach (whole[n])
+        for (int k = 0; k < 64; k++)
+          if (whole[n].partial[k]) begin
+            list.push_back(stream.pixel_record(int'(whole[n].x), int'(whole[n].y), k, 0));
+            list.push_back(stream.pixel_record(int'(whole[n].x) + 64, int'(whole[n].y), 0, 1));
+          end
+      list[list.size() - 1].last = 1;
+      void'(stream.add_custom(t, list));
+    end
+    drain(20000, "partial pixels one at a time");
+
+    // pixel-less triangles of two records between drawn ones, while entries are in use
+    for (int k = 0; k < 48; k++) begin
+      void'(stream.add_triangle(stream.small_triangle(2048 * (4 + k % 8) + 300, 2048 * 40 + 300, 1200)));
+      stream.add_pixelless(4 + k % 8, 41, 2);
+    end
+    drain(20000, "pixel-less triangles between drawn ones");
+
+    // back-to-back updates to one screen tile in every bank: zmin falling, then zmax rising, then random
+    t = stream.cover_triangle(0.2, 0.6, 0.8);
+    for (int b = 0; b < BANKS; b++) begin
+      list.delete();
+      for (int n = 0; n < 32; n++) begin
+        int k = (n < 8) ? 63 - 9 * n : (n < 16) ? 9 * (n - 8) : $urandom_range(63, 0);
+        list.push_back(stream.pixel_record(40 + b % 4, 30 + b / 4, k, 1));
+      end
+      list[list.size() - 1].last = 1;
+      void'(stream.add_custom(t, list));
+    end
+    drain(20000, "forwarding in every bank");
+
+    // One-pixel records behind slow partial records fill every lane. One bank takes the first half; the
+    // second half cycles over five banks, so that lanes retiring in one cycle meet the bank of the
+    // fifth lane before them. Each index alternates between two tags, so that every update evicts and a
+    // record retired out of order shows in the evictions.
+    begin
+      int tag_now[20];
+      foreach (tag_now[k])
+        tag_now[k] = 0;
+      t = stream.cover_triangle(0.3, 0.7, 0.4);
+      list.delete();
+      for (int n = 0; n < 480; n++) begin
+        int bank = (n < 160) ? 2 : n % 5;
+        int index = $urandom_range(3, 0);
+        record_t r = stream.pixel_record(32 + 4 * index + bank % 4 + 64 * tag_now[4 * bank + index],
+                                         20 + bank / 4, $urandom_range(63, 0), 1);
+        tag_now[4 * bank + index] = 1 - tag_now[4 * bank + index];
+        if (n % 12 == 0)
+          r.partial = {$urandom, $urandom};
+        list.push_back(r);
+      end
+      list[list.size() - 1].last = 1;
+      void'(stream.add_custom(t, list));
+      drain(20000, "every lane open");
+    end
+
+    // tiny triangles back to back, so that packet-store entries are reused while some tiles lag
+    stream.tiny_triangles(400, 6);
+    drain(40000, "tiny triangles");
+
+    // an empty record that is not last is dropped at once, so a flush behind it goes ahead while the
+    // record's packet is held back
+    begin
+      int target;
+      int start;
+      bit evicted;
+      record_t head[$];
+      record_t tail[$];
+      for (int k = 0; k < 6; k++)
+        void'(stream.add_triangle(stream.small_triangle(2048 * (14 + k) + 300, 2048 * 6 + 300, 900)));
+      drain(20000, "entries ahead of the held flush");
+      t = stream.small_triangle(2048 * 14 + 300, 2048 * 5 + 300, 900);
+      setup_delay = 3000;
+      target = records_accepted + 2;
+      head.push_back(stream.empty_record(14, 5));
+      owner = stream.add_custom(t, head);
+      stream.add_flush();
+      triangle_records(t, tail);
+      foreach (tail[k]) begin
+        stream.records.push_back(tail[k]);
+        stream.owners.push_back(owner);
+      end
+      start = cycle;
+      do begin
+        wait_cycles(1);
+        evicted = records_accepted >= target && model.evictions_waiting() == 0;
+        for (int b = 0; b < BANKS; b++)
+          if (shadow_queue[b].size() != 0)
+            evicted = 0;
+      end while (!evicted && cycle < start + 1500);
+      if (!evicted)
+        fail("a flush waits behind an empty record whose packet is held back");
+      setup_delay = 0;
+      drain(20000, "empty record ahead of a flush");
+    end
+
     final_flush("directed");
     check_counters("directed");
   endtask
