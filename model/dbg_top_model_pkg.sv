@@ -168,6 +168,11 @@ package dbg_top_model_pkg;
     function void process();
       while (pending.size() != 0) begin
         dbg_command_t command = pending[0];
+        // an empty record that does not close its triangle is dropped at once
+        if (command.kind == COMMAND_PIXELS && (command.full | command.partial) == '0 && !command.last) begin
+          void'(pending.pop_front());
+          continue;
+        end
         if (command.kind == COMMAND_PIXELS && packets.size() == 0)
           return;
         void'(pending.pop_front());
