@@ -294,7 +294,8 @@ pin and every output comes from a register.
    * - ``core_rst``
      - in
      - 1
-     - synchronous reset, active high, the last stage of the reset pipeline
+     - synchronous reset, active high, the last stage of the reset pipeline,
+       registered at the pin like every other input
    * - ``bcast_valid``
      - in
      - 1

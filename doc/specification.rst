@@ -593,7 +593,9 @@ low.
 
 ``rst_n`` passes a two-flop synchronizer at the center and a pipeline of
 registers to the center and to every tile, so that all leave reset in the same
-cycle. Control flops have synchronous resets; datapath flops have none. While
+cycle. Each tile registers ``core_rst`` once more at its pin, so its logic
+leaves reset one cycle after the center. Initialization lasts longer than that,
+so no record or broadcast reaches a tile in its last reset cycle. Control flops have synchronous resets; datapath flops have none. While
 the core is in reset or initializing, the coverage and setup ports accept
 nothing. The register port refuses only during reset of either domain.
 

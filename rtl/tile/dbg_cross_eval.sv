@@ -227,10 +227,46 @@ module dbg_cross_eval
     parameter_gradient <= gradient;
   end
 
+  // operands of the step, picked a stage ahead of the sums
+  logic [31:0]          select_edge_first;
+  logic [31:0]          select_edge_second;
+  logic [46:0]          select_start_depth;
+  logic [22:0]          select_step_first;
+  logic [22:0]          select_step_second;
+  logic [GRAD_BITS-1:0] select_gradient;
+
+  always_comb begin
+    select_edge_first = '0;
+    select_edge_second = '0;
+    select_start_depth = '0;
+    select_step_first = '0;
+    select_step_second = '0;
+    select_gradient = '0;
+    for (int step = 0; step < STEPS; step++) begin
+      select_edge_first = select_edge_first | ({32{parameter_step[step]}} & sum_edge[start_corner(pair_side(step))][(pair_edge(step) + 1) % 3]);
+      select_edge_second = select_edge_second | ({32{parameter_step[step]}} & sum_edge[start_corner(pair_side(step))][(pair_edge(step) + 2) % 3]);
+      select_start_depth = select_start_depth | ({47{parameter_step[step]}} & sum_depth[start_corner(pair_side(step))]);
+      if (pair_side(step) >= 2) begin
+        select_step_first = select_step_first | ({23{parameter_step[step]}} & sum_ndx[(pair_edge(step) + 1) % 3]);
+        select_step_second = select_step_second | ({23{parameter_step[step]}} & sum_ndx[(pair_edge(step) + 2) % 3]);
+        select_gradient = select_gradient | ({GRAD_BITS{parameter_step[step]}} & sum_gy);
+      end else begin
+        select_step_first = select_step_first | ({23{parameter_step[step]}} & sum_dy[(pair_edge(step) + 1) % 3]);
+        select_step_second = select_step_second | ({23{parameter_step[step]}} & sum_dy[(pair_edge(step) + 2) % 3]);
+        select_gradient = select_gradient | ({GRAD_BITS{parameter_step[step]}} & sum_gx);
+      end
+    end
+  end
+
   // products with T, split on T
-  logic             multiply_valid;
-  logic             multiply_clk;
-  logic [STEPS-1:0] multiply_step;
+  logic                 multiply_valid;
+  logic                 multiply_clk;
+  logic [31:0]          edge_first;
+  logic [31:0]          edge_second;
+  logic [46:0]          start_depth;
+  logic [22:0]          sum_step_first;
+  logic [22:0]          sum_step_second;
+  logic [GRAD_BITS-1:0] sum_gradient;
   logic [31:0]      first_low;
   logic [30:0]      first_high;
   logic [31:0]      second_low;
@@ -255,7 +291,12 @@ module dbg_cross_eval
   );
 
   always_ff @(posedge multiply_clk) begin
-    multiply_step <= parameter_step;
+    edge_first <= select_edge_first;
+    edge_second <= select_edge_second;
+    start_depth <= select_start_depth;
+    sum_step_first <= select_step_first;
+    sum_step_second <= select_step_second;
+    sum_gradient <= select_gradient;
     first_low <= 32'($signed(parameter_first)) * 32'($signed({1'b0, parameter_t[8:0]}));
     first_high <= 31'($signed(parameter_first)) * 31'($signed({1'b0, parameter_t[16:9]}));
     second_low <= 32'($signed(parameter_second)) * 32'($signed({1'b0, parameter_t[8:0]}));
@@ -265,35 +306,6 @@ module dbg_cross_eval
   end
 
   // inside tests and widened depth; 4|s| and 4|g| use the ones' complement with the +4 in free low bits
-  logic [31:0]          edge_first;
-  logic [31:0]          edge_second;
-  logic [46:0]          start_depth;
-  logic [22:0]          sum_step_first;
-  logic [22:0]          sum_step_second;
-  logic [GRAD_BITS-1:0] sum_gradient;
-
-  always_comb begin
-    edge_first = '0;
-    edge_second = '0;
-    start_depth = '0;
-    sum_step_first = '0;
-    sum_step_second = '0;
-    sum_gradient = '0;
-    for (int step = 0; step < STEPS; step++) begin
-      edge_first = edge_first | ({32{multiply_step[step]}} & sum_edge[start_corner(pair_side(step))][(pair_edge(step) + 1) % 3]);
-      edge_second = edge_second | ({32{multiply_step[step]}} & sum_edge[start_corner(pair_side(step))][(pair_edge(step) + 2) % 3]);
-      start_depth = start_depth | ({47{multiply_step[step]}} & sum_depth[start_corner(pair_side(step))]);
-      if (pair_side(step) >= 2) begin
-        sum_step_first = sum_step_first | ({23{multiply_step[step]}} & sum_ndx[(pair_edge(step) + 1) % 3]);
-        sum_step_second = sum_step_second | ({23{multiply_step[step]}} & sum_ndx[(pair_edge(step) + 2) % 3]);
-        sum_gradient = sum_gradient | ({GRAD_BITS{multiply_step[step]}} & sum_gy);
-      end else begin
-        sum_step_first = sum_step_first | ({23{multiply_step[step]}} & sum_dy[(pair_edge(step) + 1) % 3]);
-        sum_step_second = sum_step_second | ({23{multiply_step[step]}} & sum_dy[(pair_edge(step) + 2) % 3]);
-        sum_gradient = sum_gradient | ({GRAD_BITS{multiply_step[step]}} & sum_gx);
-      end
-    end
-  end
 
   logic        first_negative;
   logic        second_negative;

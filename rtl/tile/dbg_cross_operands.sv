@@ -25,15 +25,15 @@ module dbg_cross_operands
 
   // The corner stage holds a partial pixel for PARTIAL_CYCLES cycles, but the
   // later stages of its last slot come after that. These copies are taken one
-  // and three cycles after the pixel's first slot and held until the next
+  // and two cycles after the pixel's first slot and held until the next
   // partial pixel, which arrives PARTIAL_CYCLES or more cycles later.
-  logic [3:1] start_delay;
+  logic [2:1] start_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_delay <= '0;
     end else begin
-      start_delay <= {start_delay[2:1], start};
+      start_delay <= {start_delay[1], start};
     end
   end
 
@@ -86,7 +86,7 @@ module dbg_cross_operands
 
   dbg_clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  (start_delay[3]),
+    .enable  (start_delay[2]),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (sum_clk)

@@ -38,6 +38,7 @@ module dbg_tile
   assign scan_out = '0;
 
   // pin registers
+  logic                     tile_rst;
   logic                     in_bcast_valid;
   logic [ENTRY_BITS-1:0]    in_bcast_entry;
   logic                     in_bcast_beat;
@@ -48,7 +49,11 @@ module dbg_tile
   logic                     pix_clk;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    tile_rst <= core_rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_rst) begin
       in_bcast_valid <= 1'b0;
       in_pix_valid <= 1'b0;
     end else begin
@@ -60,7 +65,7 @@ module dbg_tile
   dbg_clock_gate u_bcast_gate (
     .clk     (clk),
     .enable  (bcast_valid),
-    .rst     (core_rst),
+    .rst     (tile_rst),
     .test_en (scan_en),
     .gclk    (bcast_clk)
   );
@@ -74,7 +79,7 @@ module dbg_tile
   dbg_clock_gate u_pix_gate (
     .clk     (clk),
     .enable  (pix_valid),
-    .rst     (core_rst),
+    .rst     (tile_rst),
     .test_en (scan_en),
     .gclk    (pix_clk)
   );
@@ -92,7 +97,7 @@ module dbg_tile
     .WIDTH (RECORD_BITS)
   ) u_queue (
     .clk        (clk),
-    .rst        (core_rst),
+    .rst        (tile_rst),
     .scan_en    (scan_en),
     .push       (in_pix_valid),
     .push_data  (in_pix_record),
@@ -108,7 +113,7 @@ module dbg_tile
 
   dbg_packet_store u_store (
     .clk         (clk),
-    .rst         (core_rst),
+    .rst         (tile_rst),
     .scan_en     (scan_en),
     .write_valid (in_bcast_valid),
     .write_entry (in_bcast_entry),
@@ -135,7 +140,7 @@ module dbg_tile
 
   dbg_pixel_sequencer u_sequencer (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (tile_rst),
     .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_token    (head_record[RECORD_BITS-1]),
@@ -189,7 +194,7 @@ module dbg_tile
 
   dbg_corner_eval u_corner (
     .clk            (clk),
-    .rst            (core_rst),
+    .rst            (tile_rst),
     .scan_en        (scan_en),
     .pixel_valid    (pixel_valid),
     .pixel_full     (pixel_full),
@@ -231,7 +236,7 @@ module dbg_tile
 
   dbg_vertex_unit u_vertex (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (tile_rst),
     .scan_en       (scan_en),
     .pixel_valid   (pixel_valid),
     .offset_x      (offset_x),
@@ -259,7 +264,7 @@ module dbg_tile
 
   dbg_cross_operands u_operands (
     .clk          (clk),
-    .rst          (core_rst),
+    .rst          (tile_rst),
     .scan_en      (scan_en),
     .start        (corner_valid && !corner_full),
     .corner_edge  (corner_edge),
@@ -290,7 +295,7 @@ module dbg_tile
       .INDEX (index)
     ) u_cross (
       .clk             (clk),
-      .rst             (core_rst),
+      .rst             (tile_rst),
       .scan_en         (scan_en),
       .slot_valid      (slot_valid && !corner_full),
       .slot_group      (slot_group),
@@ -324,7 +329,7 @@ module dbg_tile
 
   dbg_bounds_reduce u_reduce (
     .clk                 (clk),
-    .rst                 (core_rst),
+    .rst                 (tile_rst),
     .scan_en             (scan_en),
     .slot_valid          (slot_valid),
     .slot_first          (slot_first),
