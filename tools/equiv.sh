@@ -1,5 +1,5 @@
 #!/bin/bash
-# Proves the last placed netlist of one level equal to its RTL.
+# Proves the last netlist of one level (NETLIST, by default the placed one) equal to its RTL.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build folder
 # with its inputs one folder below.
 set -euo pipefail
@@ -24,7 +24,7 @@ rtl=$(for file in $RTL_FILES; do realpath "$file"; done)
   || { tail -20 "$work/ref.log"; exit 1; }
 
 # the placed netlist, with scan_out made an inner wire
-python3 - "$BUILD_DIR/3_place.v" "$work/in/net.v" <<'EDIT'
+python3 - "${NETLIST:-$BUILD_DIR/3_place.v}" "$work/in/net.v" <<'EDIT'
 import re
 import sys
 

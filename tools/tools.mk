@@ -3,6 +3,9 @@ LAYOUT_TOOL ?= laypnr
 SIMULATOR ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
 
+# steps that the layout stages hand to the layout tool's own commands
+LAYOUT_HOOKS ?= tools/hooks
+
 # synthesis of level $(1) from $(2) (RTL), $(3) (SDC), $(4) (macro Liberty), $(5) (black boxes)
 define synthesize
 	mkdir -p build/$(1)
@@ -15,7 +18,7 @@ endef
 
 # layout stage $(2) (script) of level $(1), logged as $(3), with settings $(4)
 define layout
-	$(4) BUILD_DIR=build/$(1) $(LAYOUT_TOOL) -exit $(2) > build/$(1)/$(3).log 2>&1 \
+	$(4) BUILD_DIR=build/$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit $(2) > build/$(1)/$(3).log 2>&1 \
 	  || { tail -30 build/$(1)/$(3).log; exit 1; }
 	grep -E "^stage |^floorplan:|^scan:" build/$(1)/$(3).log || true
 endef
