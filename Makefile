@@ -19,7 +19,7 @@ CELL_LIBS := $(foreach vt,RVT LVT, \
 SRAM_LIBS := $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeram_256x64.lib
 CELL_LIBS_TT := $(subst _SS_,_TT_,$(CELL_LIBS))
 CELL_LIBS_FF := $(subst _SS_,_FF_,$(CELL_LIBS))
-export CELL_LIBS
+export CELL_LIBS CELL_LIBS_FF
 
 design_files = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json)
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
@@ -31,6 +31,7 @@ TOP_RTL := $(call design_files,dbg_top)
 
 .PHONY: all synth floorplan place tile-synth tile-floorplan tile-place tile-abstract \
         tile-cts tile-route \
+        tile-eco tile-final tile-gds top-cts top-route top-eco top-final top-gds \
         top-synth top-floorplan top-place check check-tile check-top early early-tile early-top \
         design design-tile design-top equiv equiv-tile equiv-top model picture ci clean
 
@@ -51,10 +52,13 @@ $(TILE)/2_floorplan.odb: $(TILE)/1_synth.v $(FLOW_COMMON) flow/strip.tcl flow/db
 $(TILE)/3_place.odb: $(TILE)/2_floorplan.odb flow/dbg_tile/place.tcl
 	$(call layout,dbg_tile,flow/dbg_tile/place.tcl,3_place)
 
-# clock tree and routing, outside ci, with the router on a fixed share of the cores
-ROUTE_THREADS ?= 4
+# clock tree, routing and the routed repair, with the router on a fixed share of the cores
+ROUTE_THREADS ?= 8
 tile-cts: $(TILE)/4_cts.odb
 tile-route: $(TILE)/5_route.odb
+tile-eco: $(TILE)/5_eco.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
 
 $(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/dbg_tile/cts.tcl
 	$(call layout,dbg_tile,flow/dbg_tile/cts.tcl,4_cts)
@@ -62,11 +66,30 @@ $(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/dbg_tile/cts.tcl
 $(TILE)/5_route.odb: $(TILE)/4_cts.odb flow/dbg_tile/route.tcl
 	$(call layout,dbg_tile,flow/dbg_tile/route.tcl,5_route,THREADS=$(ROUTE_THREADS))
 
-$(TILE)/4_cts.def: $(TILE)/4_cts.odb ;
-$(TILE)/5_route.def $(TILE)/5_route.v $(TILE)/5_route.spef: $(TILE)/5_route.odb ;
+$(TILE)/5_eco.odb: $(TILE)/5_route.odb flow/dbg_tile/eco.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
+	$(call layout,dbg_tile,flow/dbg_tile/eco.tcl,5_eco,THREADS=$(ROUTE_THREADS))
 
-# the top's view of the tile, from its latest layout
-$(TILE)/dbg_tile.lef: $(TILE)/3_place.odb flow/dbg_tile/abstract.tcl
+$(TILE)/6_final.odb: $(TILE)/5_eco.odb flow/dbg_tile/final.tcl
+	$(call layout,dbg_tile,flow/dbg_tile/final.tcl,6_final)
+
+$(TILE)/5_route.spef $(TILE)/5_route.def: $(TILE)/5_route.odb ;
+$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
+
+# GDS: the layout's wires with the kit's cells and, at the top, the tile's own GDS; the kit
+# has no layout of its SRAMs
+KLAYOUT ?= klayout
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+RAM_NAMES := fakeram7_64x256 fakeram_256x64
+RAM_LEFS := $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def scripts/def_to_gds.py
+	DEF=$< LEFS="$(TECH_LEF) $(CELL_LEFS)" GDS_IN="$(CELL_GDS)" OUT=$@ TOP=dbg_tile \
+	  $(KLAYOUT) -zz -r scripts/def_to_gds.py
+
+# the top's view of the tile, from its final layout, one corner a session
+$(TILE)/dbg_tile.lef: $(TILE)/6_final.odb flow/dbg_tile/abstract.tcl
 	$(call layout,dbg_tile,flow/dbg_tile/abstract.tcl,abstract_SS,CORNER=SS)
 	$(call layout,dbg_tile,flow/dbg_tile/abstract.tcl,abstract_TT,CORNER=TT CELL_LIBS="$(CELL_LIBS_TT)")
 	$(call layout,dbg_tile,flow/dbg_tile/abstract.tcl,abstract_FF,CORNER=FF CELL_LIBS="$(CELL_LIBS_FF)")
@@ -85,6 +108,53 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(FLOW_COMMON) flow/strip.tcl flow/dbg_
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/dbg_top/place.tcl
 	$(call layout,dbg_top,flow/dbg_top/place.tcl,3_place)
 
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/dbg_top/cts.tcl
+	$(call layout,dbg_top,flow/dbg_top/cts.tcl,4_cts)
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/dbg_top/route.tcl
+	$(call layout,dbg_top,flow/dbg_top/route.tcl,5_route,THREADS=$(ROUTE_THREADS))
+
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/dbg_top/eco.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
+	$(call layout,dbg_top,flow/dbg_top/eco.tcl,5_eco,THREADS=$(ROUTE_THREADS))
+
+$(TOP)/6_final.odb: $(TOP)/5_eco.odb flow/dbg_top/final.tcl
+	$(call layout,dbg_top,flow/dbg_top/final.tcl,6_final)
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(TILE)/dbg_tile.lef scripts/def_to_gds.py
+	DEF=$< LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(TILE)/dbg_tile.lef" \
+	  GDS_IN="$(CELL_GDS) $(TILE)/6_final.gds" NO_LAYOUT="$(RAM_NAMES)" OUT=$@ TOP=dbg_top \
+	  $(KLAYOUT) -zz -r scripts/def_to_gds.py
+
+# hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+.PHONY: views
+VIEWS := build/views
+views: $(TILE)/6_final.gds $(TILE)/dbg_tile.lef $(TOP)/6_final.gds $(TOP)/views/dbg_top.lef
+	mkdir -p $(VIEWS)/dbg_tile $(VIEWS)/dbg_top
+	cp $(TILE)/6_final.gds $(VIEWS)/dbg_tile/dbg_tile.gds
+	cp $(TILE)/dbg_tile.lef $(TILE)/dbg_tile_SS.lib $(TILE)/dbg_tile_TT.lib $(TILE)/dbg_tile_FF.lib $(VIEWS)/dbg_tile/
+	cp $(TILE)/6_final.v $(VIEWS)/dbg_tile/dbg_tile.v
+	cp $(TILE)/6_final.spef $(VIEWS)/dbg_tile/dbg_tile.spef
+	cp constraints/dbg_tile.func.sdc constraints/dbg_tile.shift.sdc $(VIEWS)/dbg_tile/
+	cp $(TOP)/6_final.gds $(VIEWS)/dbg_top/dbg_top.gds
+	cp $(TOP)/views/dbg_top.lef $(TOP)/views/dbg_top_SS.lib $(TOP)/views/dbg_top_TT.lib $(TOP)/views/dbg_top_FF.lib $(VIEWS)/dbg_top/
+	cp $(TOP)/6_final.v $(VIEWS)/dbg_top/dbg_top.v
+	cp $(TOP)/6_final.spef $(VIEWS)/dbg_top/dbg_top.spef
+	cp constraints/dbg_top.func.sdc constraints/dbg_top.shift.sdc $(VIEWS)/dbg_top/
+	ls -l $(VIEWS)/dbg_tile $(VIEWS)/dbg_top
+
+$(TOP)/views/dbg_top.lef: $(TOP)/6_final.odb flow/dbg_top/abstract.tcl $(TILE)/dbg_tile.lef
+	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_SS,CORNER=SS)
+	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_TT,CORNER=TT CELL_LIBS="$(CELL_LIBS_TT)")
+	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_FF,CORNER=FF CELL_LIBS="$(CELL_LIBS_FF)")
+
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
 place: tile-place top-place
@@ -99,11 +169,19 @@ check-tile: $(TILE)/3_place.def
 check-top: $(TOP)/3_place.def $(TILE)/dbg_tile.lef
 	LEVEL=dbg_top DEF=$< $(OPENROAD) -exit -no_init scripts/check_layout.tcl
 
-# constraints and taps of each placed level
+# the routed levels: legal macros, joined supplies, every net routed, no router violation, and
+# setup and hold met, or listed in signoff/pending
+check-final: check-final-tile check-final-top
+check-final-tile: $(TILE)/6_final.def
+	LEVEL=dbg_tile STAGE=6_final DRC_STAGE=5_eco DEF=$< $(OPENROAD) -exit -no_init scripts/check_layout.tcl
+check-final-top: $(TOP)/6_final.def $(TILE)/dbg_tile.lef
+	LEVEL=dbg_top STAGE=6_final DRC_STAGE=5_eco DEF=$< $(OPENROAD) -exit -no_init scripts/check_layout.tcl
+
+# constraints and taps of each routed level
 early: early-tile early-top
-early-tile: $(TILE)/3_place.def
+early-tile: $(TILE)/6_final.def
 	$(SIGNOFF) run signoff/dbg_tile.toml --early $<
-early-top: $(TOP)/3_place.def
+early-top: $(TOP)/6_final.def
 	$(SIGNOFF) run signoff/dbg_top.toml --early $<
 
 # sources, benches and mutants
@@ -113,12 +191,12 @@ design-tile:
 design-top:
 	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench,mutants -j $(THREADS)
 
-# the last netlist of each level against its RTL
+# the routed netlist of each level against its RTL
 equiv: equiv-tile equiv-top
-equiv-tile: $(TILE)/3_place.v
-	$(call prove_equal,dbg_tile,$(TILE_RTL),,)
-equiv-top: $(TOP)/3_place.v
-	$(call prove_equal,dbg_top,$(TOP_RTL),dbg_tile,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib)
+equiv-tile: $(TILE)/6_final.v
+	NETLIST=$< $(call prove_equal,dbg_tile,$(TILE_RTL),,)
+equiv-top: $(TOP)/6_final.v
+	NETLIST=$< $(call prove_equal,dbg_top,$(TOP_RTL),dbg_tile,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib)
 
 # scan shift and reset from an unknown state, on the placed netlists in the simulator
 .PHONY: scan-sim xcheck
@@ -132,13 +210,22 @@ xcheck: $(TILE)/3_place.v $(TOP)/3_place.v
 model:
 	$(MAKE) -C model/murphi model
 
-# layout pictures of the placed levels, drawn by KLayout
-KLAYOUT ?= klayout
-picture: $(TILE)/3_place.def $(TOP)/3_place.def $(TILE)/dbg_tile.lef
-	DEF=$(TILE)/3_place.def PNG=runs/pictures/dbg_tile_place.png WIDTH=300 $(KLAYOUT) -zz -r scripts/layout_picture.py
-	DEF=$(TOP)/3_place.def EXTRA_LEFS=$(TILE)/dbg_tile.lef PNG=runs/pictures/dbg_top_place.png $(KLAYOUT) -zz -r scripts/layout_picture.py
+# layout pictures of the routed levels, drawn by KLayout
+.PHONY: picture
+picture: $(TILE)/6_final.def $(TOP)/6_final.def $(TILE)/dbg_tile.lef
+	DEF=$(TILE)/6_final.def PNG=runs/pictures/dbg_tile_route.png WIDTH=300 $(KLAYOUT) -zz -r scripts/layout_picture.py
+	DEF=$(TOP)/6_final.def EXTRA_LEFS=$(TILE)/dbg_tile.lef PNG=runs/pictures/dbg_top_route.png $(KLAYOUT) -zz -r scripts/layout_picture.py
 
-ci: design place check early equiv
+# layout of both levels to GDS
+.PHONY: layout check-final check-final-tile check-final-top signoff
+layout: $(TILE)/6_final.gds $(TOP)/6_final.gds
+
+ci: design layout check check-final early equiv
+
+# every level from its sources to GDS, the sign-off command at each level, then the own checks
+signoff: layout
+	$(SIGNOFF) run signoff/dbg_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/dbg_top.toml -j $(THREADS)
 
 clean:
 	rm -rf $(TILE) $(TOP)

@@ -14,6 +14,13 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
+# decap and fill in both flavours, since a gap takes the implant of its neighbours
+set fill_cells {}
+foreach flavour {R L} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
 
 proc read_views {macro_lefs macro_libs} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
@@ -23,6 +30,45 @@ proc read_views {macro_lefs macro_libs} {
   foreach lib [concat $::cell_libs $macro_libs] {
     read_liberty $lib
   }
+}
+
+# slow and fast corners together, for the steps that repair hold
+set fast_cell_libs $::env(CELL_LIBS_FF)
+
+proc read_corner_views {macro_lefs slow_macro_libs fast_macro_libs} {
+  read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach lef [concat $::cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  define_corners SS FF
+  foreach lib [concat $::cell_libs $slow_macro_libs] {
+    read_liberty -corner SS $lib
+  }
+  foreach lib [concat $::fast_cell_libs $fast_macro_libs] {
+    read_liberty -corner FF $lib
+  }
+}
+
+# one extraction serves both corners, since the kit's rules have one
+proc extract_to {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner SS $spef
+  read_spef -corner FF $spef
+}
+
+# A stage may hand a step to the layout tool's own commands. The hook folder is given by the make
+# include, and a stage runs its plain OpenROAD steps where no hook is given.
+proc run_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} {
+    return 0
+  }
+  set file $::env(LAYOUT_HOOKS)/$name.tcl
+  if {![file exists $file]} {
+    return 0
+  }
+  uplevel #0 [list source $file]
+  return 1
 }
 
 proc set_wire_values {} {
@@ -62,4 +108,123 @@ proc report_stage {name} {
   puts "stage $name: worst setup slack [format %.1f $worst] ps, tns [format %.1f $tns] ps, worst hold slack [format %.1f $hold] ps"
   report_checks -path_delay max -group_path_count 20 -format end >> $report
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
+}
+
+proc count_route_violations {report} {
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set violations [regexp -all -line {^\s*violation type:} $text]
+  if {$violations == 0 && [string trim $text] ne ""} {
+    error "route: $report holds no violation that could be counted"
+  }
+  puts "route: $violations routing violations"
+  return $violations
+}
+
+proc report_wire_length {} {
+  set block [ord::get_db_block]
+  set length 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr length [$wire getLength]
+    }
+  }
+  puts [format "route: wire length %.0f um" [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+}
+
+# pins and places of every net, to find the wires that an edit invalidates
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc destroy_changed_wires {before} {
+  set count 0
+  set block [ord::get_db_block]
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  puts "eco: $count nets to route again"
+}
+
+# cells that an edit kept as they were stay in place through legalization
+proc hold_unchanged_cells {masters status} {
+  set block [ord::get_db_block]
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+# cells, taps and fill over the core, as the sign-off counts them
+proc report_utilization {} {
+  set cells 0.0
+  set fill 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master getType] in {CORE_SPACER}} {
+      set fill [expr {$fill + $area}]
+    } elseif {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+      set fill [expr {$fill + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [expr {[[ord::get_db_core] area] / 1e6}]
+  puts [format "utilization: cells %.1f um2, fill %.1f um2, core %.1f um2, %.1f%%" $cells $fill $core \
+    [expr {100.0 * $cells / $core}]]
+}
+
+# Repair on the routed layout. Only cells that are new or resized may move, and only the nets
+# whose pins changed are routed again.
+proc eco_repair {stage} {
+  set before [net_signatures]
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 3
+  hold_unchanged_cells $masters LOCKED
+  detailed_placement
+  hold_unchanged_cells $masters PLACED
+  check_placement
+  destroy_changed_wires $before
+  global_route -end_incremental
+  detailed_route -output_drc $::report_dir/$stage.drc.rpt -verbose 1
+  count_route_violations $::report_dir/$stage.drc.rpt
+}
+
+# The functional constraints hold scan_en at 0. The flow leaves it free, with the tester's earliest
+# arrival and no latest one, so that its buffer tree is repaired for slew and shift paths for hold.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 }

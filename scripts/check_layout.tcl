@@ -78,6 +78,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[regexp {^(DECAP|FILLER)} [$master getName]]} {
+    continue
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -489,26 +491,92 @@ if {$reached < [dict size $scan_flops] || $direct > 64} {
   pass "scan_en reaches every SE pin through buffers, $direct loads on the port's net"
 }
 
-# placed timing, from the flow's report
-set report [file join [file dirname $::env(DEF)] reports 3_place.timing.rpt]
-if {![file exists $report]} {
-  fail placed_setup "no timing report $report"
+# timing from the flow's report of the stage
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+set report [file join [file dirname $::env(DEF)] reports $stage.timing.rpt]
+if {$stage eq "3_place"} {
+  set timing_checks {placed_setup setup_worst_slack_ps "after placement"}
 } else {
+  set timing_checks {final_setup setup_worst_slack_ps "after routing" final_hold hold_worst_slack_ps "after routing"}
+}
+set checked_topics {utilization pins supply macros outline scan_chains scan_enable}
+foreach {topic field when} $timing_checks {
+  lappend checked_topics $topic
+  if {![file exists $report]} {
+    fail $topic "no timing report $report"
+    continue
+  }
   set handle [open $report]
   set text [read $handle]
   close $handle
-  if {![regexp {setup_worst_slack_ps (\S+)} $text -> slack] || ![regexp {setup_tns_ps (\S+)} $text -> tns]} {
-    fail placed_setup "no setup slack in $report"
+  if {![regexp "$field (\\S+)" $text -> slack] || ![regexp {setup_tns_ps (\S+)} $text -> tns]} {
+    fail $topic "no $field in $report"
   } elseif {$slack < 0} {
-    fail placed_setup "worst setup slack $slack ps, TNS $tns ps after placement"
+    fail $topic "$field $slack ps (setup TNS $tns ps) $when"
   } else {
-    pass "worst setup slack $slack ps after placement"
+    pass "$field $slack ps $when"
+  }
+}
+
+# routing: every signal net with two pins or more is wired, the router left no violation, and
+# every cell's supply pins are joined
+if {$stage ne "3_place"} {
+  lappend checked_topics routing supply_pins
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+      if {$unrouted <= 5} {
+        puts "     unrouted: [$net getName]"
+      }
+    }
+  }
+  if {$unrouted} {
+    fail routing "$unrouted nets are not routed"
+  } else {
+    pass "every signal net is routed"
+  }
+  set drc_report [file join [file dirname $::env(DEF)] reports $::env(DRC_STAGE).drc.rpt]
+  if {![file exists $drc_report]} {
+    fail routing "no router report $drc_report"
+  } else {
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    if {$violations == 0 && [string trim $text] ne ""} {
+      fail routing "$drc_report holds no violation that could be counted"
+    } elseif {$violations} {
+      fail routing "$violations router violations in $drc_report"
+    } else {
+      pass "no router violations"
+    }
+  }
+  set open_supply 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        incr open_supply
+        if {$open_supply <= 5} {
+          puts "     open supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open_supply} {
+    fail supply_pins "$open_supply supply pins are not joined to a supply net"
+  } else {
+    pass "every supply pin is joined"
   }
 }
 
 # a pending row of this script under which nothing fails
 foreach key $pending {
-  if {[regexp "^(\[a-z_\]+)_$level\$" $key -> topic] && ![dict exists $missed $key]} {
+  if {[regexp "^(\[a-z_\]+)_$level\$" $key -> topic] && $topic in $checked_topics && ![dict exists $missed $key]} {
     puts "FAIL pending row $key no longer fails: remove it"
     incr failures
   }

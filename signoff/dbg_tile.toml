@@ -35,3 +35,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become SDFH after the floorplan and are stitched into the RTL's scan ports after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer or clock mux for test_mode to bypass; the port keeps the tile's test pins those of the top"

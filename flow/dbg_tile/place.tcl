@@ -5,8 +5,10 @@ source flow/dbg_tile/setup.tcl
 read_views $macro_lefs $macro_libs
 read_db $build_dir/2_floorplan.odb
 read_sdc constraints/dbg_tile.func.sdc
+free_scan_enable
 set_wire_values
 set_flow_dont_use
+run_hook repair_settings
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # first placement, for the chain order
@@ -19,8 +21,8 @@ stitch_scan_chains {{clk 0 8}} scan_in scan_out [expr {[$die dx] / 5}]
 # placement with the chains, then repair
 global_placement -timing_driven -incremental -density [expr {$target_utilization + 0.05}]
 estimate_parasitics -placement
-# scan_en is held by case analysis, and still needs its buffer tree
-repair_design -case_ports
+buffer_ports
+repair_design
 detailed_placement
 # a second pass takes up the ends that the first left as out of reach
 repair_timing -setup -setup_margin 10

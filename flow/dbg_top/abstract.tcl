@@ -1,0 +1,24 @@
+source flow/common.tcl
+set corner $::env(CORNER)
+source flow/dbg_top/setup.tcl
+
+# the tile's view of this corner
+set macro_libs [lreplace $macro_libs end end build/dbg_tile/dbg_tile_$corner.lib]
+read_views $macro_lefs $macro_libs
+read_db $build_dir/6_final.odb
+set_wire_values
+set ::clock_tree_built 1
+read_sdc constraints/dbg_top.func.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+
+# the chip drives every input through its own cells, so no port's driving cell may enter the arcs
+set_drive 0 [all_inputs]
+read_spef $build_dir/6_final.spef
+
+# one corner a session, so that each view keeps its own clock-to-output
+file mkdir $build_dir/views
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/dbg_top.lef
+}
+write_timing_model -library_name dbg_top_$corner $build_dir/views/dbg_top_$corner.lib

@@ -1,0 +1,77 @@
+source flow/common.tcl
+source flow/dbg_top/setup.tcl
+
+read_corner_views $macro_lefs $macro_libs $fast_macro_libs
+read_db $build_dir/3_place.odb
+read_sdc constraints/dbg_top.func.sdc
+free_scan_enable
+set_wire_values
+set_flow_dont_use
+run_hook repair_settings
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The tree builder would put the SRAMs on a tree of their own with the tiles, clocked apart from
+# the registers that read them. Their clock pins leave the clock before the tree is built and join
+# the leaf of the register that takes their read data after it, or where that register is behind
+# a clock gate, the leaf of the nearest register on the SRAM's own clock.
+set block [ord::get_db_block]
+set ram_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $ram_masters} continue
+  set clock [[$inst findITerm clk] getNet]
+  set reader [first_register_reading $inst]
+  if {$reader eq ""} {
+    error "cts: [$inst getName] feeds no register"
+  }
+  set neighbour [nearest_register_on $clock $reader]
+  if {$neighbour eq ""} {
+    error "cts: no register on the clock of [$inst getName]"
+  }
+  dict set ram_leaves [$inst getName] [list $neighbour $reader]
+  [$inst findITerm clk] disconnect
+}
+
+# one tree a clock from its port, skew bounded so that port registers stay near the mean arrival;
+# the tiles' clock pins count with the insertion delay of their views
+set tree_args {-root_buf BUFx24_ASAP7_75t_L
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 30}
+if {![run_hook clock_tree]} {
+  clock_tree_synthesis {*}$tree_args
+}
+
+dict for {name registers} $ram_leaves {
+  lassign $registers neighbour reader
+  set net [[[$block findInst $neighbour] findITerm CLK] getNet]
+  [[$block findInst $name] findITerm clk] connect $net
+  puts "cts: $name clocked from [$net getName] with $neighbour, read by $reader"
+}
+set_propagated_clock [all_clocks]
+
+# port budgets count from the mean register arrival once the tree stands
+set ::clock_tree_built 1
+read_sdc constraints/dbg_top.func.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 4_cts_tree
+
+# repair, setup before hold, with hold judged at the fast corner
+repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+foreach clock {clk clk_reg} {
+  puts [format "cts: mean register arrival of %s %.1f ps" $clock [mean_clock_arrival $clock SS]]
+}
+report_tile_clock_pins
+
+report_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,24 @@
+source flow/common.tcl
+source flow/dbg_top/setup.tcl
+
+read_corner_views $macro_lefs $macro_libs $fast_macro_libs
+read_db $build_dir/5_route.odb
+set_wire_values
+set_wire_rc -clock -layer M5
+set_flow_dont_use
+run_hook repair_settings
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set ::clock_tree_built 1
+read_sdc constraints/dbg_top.func.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+read_spef -corner SS $build_dir/5_route.spef
+read_spef -corner FF $build_dir/5_route.spef
+
+if {![run_hook eco]} {
+  eco_repair 5_eco
+}
+
+extract_to $build_dir/5_eco.spef
+report_stage 5_eco
+save_stage 5_eco
