@@ -1117,6 +1117,31 @@ module dbg_top_tb;
     traffic_on = 1;
     final_flush("after both resets");
     check_counters("after both resets");
+
+    // both resets in traffic with test_mode high, which bypasses the synchronizers
+    stream.random_triangles(60, 40, 5, 2);
+    traffic_on = 1;
+    wait_cycles(400);
+    test_mode = 1'b1;
+    fork
+      core_reset(length);
+      begin
+        rst_reg_n = 1'b0;
+        reg_req = 1'b0;
+        wait_cycles(length);
+        rst_reg_n = 1'b1;
+      end
+    join
+
+    // test_mode falls only once both synchronizers hold the released level
+    repeat (3) @(negedge clk_reg);
+    test_mode = 1'b0;
+    access_after_reset("both resets in test_mode");
+    wait_initialized();
+    stream.random_triangles(40, 40, 5, 0);
+    traffic_on = 1;
+    final_flush("after resets in test_mode");
+    check_counters("after resets in test_mode");
   endtask
 
   task automatic run_directed();
@@ -1217,6 +1242,24 @@ module dbg_top_tb;
     end
     drain(20000, "saturation and corners");
 
+    // the steepest planes, with corner depths a few pixels from v0 far outside 0 to 1 at both signs
+    for (int k = 0; k < 2; k++) begin
+      int vx = 2048 * (36 + 2 * k) + 300;
+      int vy = 2048 * 36 + 200;
+      triangle_t s;
+      s.x[0] = COORD_BITS'(vx);
+      s.y[0] = COORD_BITS'(vy);
+      s.x[1] = COORD_BITS'(vx + 3300);
+      s.y[1] = COORD_BITS'(vy + 140);
+      s.x[2] = COORD_BITS'(vx + 250);
+      s.y[2] = COORD_BITS'(vy + 3100);
+      s.z0 = (k == 0) ? 32'sh7fffffff : 32'sh80000000;
+      s.gx = (k == 0) ? 36'sh7ffffffff : 36'sh800000000;
+      s.gy = s.gx;
+      void'(stream.add_triangle(oriented(s)));
+    end
+    drain(20000, "steepest planes");
+
     // single pixels in turn for every sign and magnitude order of the gradients; the tags alternate on one
     // index, so that each pixel's range is evicted on its own
     for (int g = 0; g < 12; g++) begin
@@ -1265,6 +1308,33 @@ module dbg_top_tb;
     end
     drain(20000, "pixel-less triangles between drawn ones");
 
+    // Pixel-less triangles of two records between one-pixel triangles. The coverage port takes one record
+    // a cycle, so a group of three records needs 3 cycles. The broadcast sends one triangle every 2 cycles,
+    // so a group would need 4 if the pixel-less triangle were broadcast too.
+    begin
+      int groups = 64;
+      int start;
+      int first = records_accepted;
+      t = stream.cover_triangle(0.35, 0.55, 0.65);
+      for (int n = 0; n < groups; n++) begin
+        stream.add_pixelless(20 + n % 8, 10, 2);
+        list.delete();
+        list.push_back(stream.pixel_record(20 + n % 8, 30, $urandom_range(63, 0), 1));
+        list[0].last = 1;
+        void'(stream.add_custom(t, list));
+      end
+      while (records_accepted == first)
+        wait_cycles(1);
+      start = cycle - 1;
+      while (stream.records.size() != 0 || holding_cov)
+        wait_cycles(1);
+      $display("pixel-less triangles between one-pixel ones: %0d groups in %0d cycles", groups, cycle - start);
+      if (real'(cycle - start) > 3.5 * real'(groups))
+        fail($sformatf("%0d groups of a pixel-less and a one-pixel triangle take %0d cycles, where the coverage port needs 3 a group",
+                       groups, cycle - start));
+      drain(20000, "pixel-less triangles at intake rate");
+    end
+
     // back-to-back updates to one screen tile in every bank: zmin falling, then zmax rising, then random
     t = stream.cover_triangle(0.2, 0.6, 0.8);
     for (int b = 0; b < BANKS; b++) begin
@@ -1301,6 +1371,43 @@ module dbg_top_tb;
       list[list.size() - 1].last = 1;
       void'(stream.add_custom(t, list));
       drain(20000, "every lane open");
+    end
+
+    // Lane order at every distance. Each slow record of nine partial pixels gives two of them to tile P0, so
+    // its lane completes last, and its full pixels move F0 to the tile after P0, so the one-pixel records
+    // behind it reach other tiles and complete first. With twelve of them after each slow record, every lane
+    // number is the slow one in turn. The records cycle over as many banks as the spacing, so the lane that
+    // many places later shares the slow lane's bank. One index per bank with alternating tags makes every
+    // update evict the one before it, and a lane retired ahead of an older one shows in the evictions.
+    drain(20000, "before the lane order records");
+    t = stream.cover_triangle(0.45, 0.25, 0.8);
+    for (int spacing = 1; spacing < 8; spacing++) begin
+      int tag_now[BANKS];
+      int partial_next = int'(model.partial_pixels % 8);
+      int full_next = int'(model.full_pixels % 8);
+      foreach (tag_now[b])
+        tag_now[b] = 0;
+      list.delete();
+      for (int n = 0; n < 13 * LANES; n++) begin
+        int bank = (n % 13) % spacing;
+        record_t r = stream.pixel_record(32 + bank % 4 + 64 * tag_now[bank], 20 + bank / 4, n % 64, 1);
+        tag_now[bank] = 1 - tag_now[bank];
+        if (n % 13 == 0) begin
+          int fill = (partial_next + 1 - full_next + 8) % 8;
+          r.full = '0;
+          r.partial = 64'h1ff;
+          for (int k = 0; k < fill; k++)
+            r.full[63 - k] = 1'b1;
+          partial_next = (partial_next + 9) % 8;
+          full_next = (full_next + fill) % 8;
+        end else begin
+          full_next = (full_next + 1) % 8;
+        end
+        list.push_back(r);
+      end
+      list[list.size() - 1].last = 1;
+      void'(stream.add_custom(t, list));
+      drain(20000, "lane order");
     end
 
     // tiny triangles back to back, so that packet-store entries are reused while some tiles lag
