@@ -63,13 +63,16 @@ final flush, and watches the register port's four-phase protocol.
    * - ``resets``
      - each reset alone and both together, at the minimum length, in
        mid-traffic and in each cycle of a register handshake, with an access
-       in the first cycle after each
+       in the first cycle after each; both resets with ``test_mode`` high
    * - ``directed``
      - the review's cases and the bank's model-checking counterexamples:
        empty records, pixel-less triangles, flush inside a triangle,
        back-to-back updates to one screen tile and to one index, updates
        right after a flush and an invalidate, ``depth_ready`` toggling,
-       saturation, lanes retiring under bank conflicts
+       saturation, lanes retiring under bank conflicts; the steepest planes
+       of both signs; runs of pixel-less triangles timed against the
+       broadcast rate (more than 3.5 cycles a group fails); a lane-order
+       sweep in which every lane is the slow one at spacings 1 to 7
 
 Known gaps
 ----------
@@ -80,7 +83,35 @@ These are not checked by any bench yet:
 * The outcome of a register write in flight across a reset; only its
   completion is checked, since the specification allows either outcome.
 * ``STATUS.idle`` during initialization, whose value is not specified.
-* Random start states; the sign-off command's gate-level runs cover them,
-  and have not been run yet.
-* Five mutants of the top and four of the tile survive (run record
-  ``mutants-1``).
+* Three mutants of the top survive (run record ``mutants-2``): a
+  corner-order select of tile 0's bounds reduction, a lost reset of tile 7's
+  ``first_valid``, and tile 6's release slice stuck at 1. The first two are
+  believed unobservable at the ports (the near corner's depth is always
+  covered by an edge crossing's bounds, and the flop follows a reset input
+  within one cycle of the 16-cycle minimum reset); neither is proved. The
+  third needs tile 6 to lag the others by more than the 11 to 12 cycles from
+  release to re-broadcast, and the dealing keeps the tiles' partial-pixel
+  counts within one of each other; 15 seeds of six stream shapes did not
+  reach it.
+* Four mutants of the tile survive (run record ``mutants-1``).
+
+Coverage
+--------
+
+All runs of each bench together reach, by the sign-off command's count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``dbg_tile``
+     - 100% (465 of 465)
+     - 98.5% (133 of 135)
+   * - ``dbg_top``
+     - 100% (1,334 of 1,334)
+     - 99.5% (379 of 381)
+
+The two tile branches not reached test ``pair(step) < 12`` in the crossing
+evaluator, which is always true with two evaluators of six slots each.

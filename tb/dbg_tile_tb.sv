@@ -395,6 +395,7 @@ module dbg_tile_tb;
   int errors = 0;
   int cycle = 0;
   bit quiet_check = 0;
+  int reset_age = 0;
 
   job_builder_c builder = new();
   job_c pixel_jobs[$];
@@ -473,6 +474,9 @@ module dbg_tile_tb;
   endfunction
 
   function automatic void sample_outputs();
+    // outputs are free in the first two cycles of a reset, since the tile registers core_rst too
+    if (core_rst && reset_age < 2)
+      return;
     if ($isunknown({credit, release_valid, res_valid}))
       fail("unknown value on credit, release_valid or res_valid");
     if (quiet_check && (credit !== 1'b0 || release_valid !== 1'b0 || res_valid !== 1'b0)) begin
@@ -615,6 +619,7 @@ module dbg_tile_tb;
   // the rising edge that the design uses.
   always @(negedge clk) begin
     cycle++;
+    reset_age = core_rst ? reset_age + 1 : 0;
     sample_outputs();
     idle_inputs();
     if (!core_rst) begin
