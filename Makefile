@@ -222,10 +222,57 @@ layout: $(TILE)/6_final.gds $(TOP)/6_final.gds
 
 ci: design layout check check-final early equiv
 
-# every level from its sources to GDS, the sign-off command at each level, then the own checks
-signoff: layout
+# every level from its sources to GDS, the sign-off command at each level, then the own checks;
+# run with -k, so that every part runs and any failure fails the target
+.PHONY: signoff-tile signoff-top
+signoff: signoff-tile signoff-top own-checks
+signoff-tile: $(TILE)/6_final.gds
 	$(SIGNOFF) run signoff/dbg_tile.toml -j $(THREADS)
+signoff-top: $(TOP)/6_final.gds signoff-tile
 	$(SIGNOFF) run signoff/dbg_top.toml -j $(THREADS)
+own-checks: layout
+
+# the project's own checks across both levels, on the final views; outside CI
+STA ?= sta
+OWN := build/own_checks
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_TILE_NETLIST ?= $(TILE)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_TILE_SPEF ?= $(TILE)/6_final.spef
+FLAT_CLOCKS ?= propagated
+FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+  TOP_SPEF=$(FLAT_TOP_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) CLOCKS=$(FLAT_CLOCKS) SRAM_LIBS="$(SRAM_LIBS)"
+
+.PHONY: own-checks flat-timing clock-skew vt-mix tile-utilization own-checks-test
+own-checks: vt-mix tile-utilization flat-timing clock-skew
+
+# one session a corner, setup at SS and hold at FF, in both modes
+flat-timing:
+	mkdir -p $(OWN)
+	status=0; for mode in func shift; do for corner in SS FF; do \
+	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl \
+	    > $(OWN)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(ok|FAIL|PEND|note|parasitics:|design:)|^flat " $(OWN)/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+clock-skew:
+	mkdir -p $(OWN)
+	status=0; for corner in SS FF; do \
+	  $(FLAT_ENV) MODE=func CORNER=$$corner $(STA) -no_init -exit -threads 4 scripts/clock_skew.tcl \
+	    > $(OWN)/skew_func_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(ok|FAIL|PEND|note)|spread|^clock skew " $(OWN)/skew_func_$$corner.log; \
+	done; exit $$status
+
+vt-mix:
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) $(PYTHON) scripts/vt_mix.py
+
+tile-utilization:
+	DEF=$(TILE)/6_final.def LEVEL=dbg_tile $(PYTHON) scripts/utilization.py
+
+# each check fed an input that must fail
+own-checks-test:
+	$(FLAT_ENV) TILE_DEF=$(TILE)/6_final.def SRAM_LIBS="$(SRAM_LIBS)" STA=$(STA) bash tests/own_checks/run.sh vt_mix utilization unlinked parasitics slack skew
+
 
 clean:
 	rm -rf $(TILE) $(TOP)
