@@ -13,11 +13,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # The tree builder would put the SRAMs on a tree of their own with the tiles, clocked apart from
-# the registers that read them. Their clock pins leave the clock before the tree is built and join
-# the leaf of the register that takes their read data after it, or where that register is behind
-# a clock gate, the leaf of the nearest register on the SRAM's own clock.
+# the registers that read them. Their clock pins leave the clock before the tree is built. After
+# it, each joins the leaf of the register on its own clock whose arrival best matches that of the
+# register that takes its read data, which may be behind a clock gate.
 set block [ord::get_db_block]
-set ram_leaves [dict create]
+set ram_readers [dict create]
+set ram_clock_registers [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $ram_masters} continue
   set clock [[$inst findITerm clk] getNet]
@@ -25,11 +26,17 @@ foreach inst [$block getInsts] {
   if {$reader eq ""} {
     error "cts: [$inst getName] feeds no register"
   }
-  set neighbour [nearest_register_on $clock $reader]
-  if {$neighbour eq ""} {
-    error "cts: no register on the clock of [$inst getName]"
+  dict set ram_readers [$inst getName] $reader
+  if {![dict exists $ram_clock_registers [$clock getName]]} {
+    set registers {}
+    foreach iterm [$clock getITerms] {
+      if {[regexp {^(SDF|DFF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers [[$iterm getInst] getName]
+      }
+    }
+    dict set ram_clock_registers [$clock getName] $registers
   }
-  dict set ram_leaves [$inst getName] [list $neighbour $reader]
+  dict set ram_clocks [$inst getName] [$clock getName]
   [$inst findITerm clk] disconnect
 }
 
@@ -41,8 +48,11 @@ if {![run_hook clock_tree]} {
   clock_tree_synthesis {*}$tree_args
 }
 
-dict for {name registers} $ram_leaves {
-  lassign $registers neighbour reader
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+dict for {name reader} $ram_readers {
+  set registers [dict get $ram_clock_registers [dict get $ram_clocks $name]]
+  set neighbour [matching_register_on $registers $reader]
   set net [[[$block findInst $neighbour] findITerm CLK] getNet]
   [[$block findInst $name] findITerm clk] connect $net
   puts "cts: $name clocked from [$net getName] with $neighbour, read by $reader"

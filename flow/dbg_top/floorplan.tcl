@@ -18,7 +18,10 @@ set block [ord::get_db_block]
 set tile_master [$db findMaster dbg_tile]
 set tile_width [expr {[$tile_master getWidth] / 1000.0}]
 set tile_height [expr {[$tile_master getHeight] / 1000.0}]
-set die_height [expr {$tile_height + 2 * $strip_edge_margin}]
+# The core's edges lie on rows that are also M4 tracks (every 2.16 um), so that the tiles' and
+# SRAMs' pins at the core's edges fall on tracks without moving the macros.
+set edge_margin [expr {ceil($strip_edge_margin / 2.16 - 1e-6) * 2.16}]
+set die_height [expr {$tile_height + 2 * $edge_margin}]
 set die_width [snap [expr {$strip_aspect * $die_height}] $site_width]
 set center_width [expr {$die_width - 2 * $strip_west_margin - 8 * $tile_width - 8 * $strip_channel}]
 puts [format "floorplan: die %.3f x %.3f um, tiles %.3f x %.3f um, center %.3f um wide" \
@@ -27,7 +30,7 @@ if {$center_width < 160.0} {
   error "floorplan: the center is [format %.1f $center_width] um wide, too narrow for the bank SRAMs"
 }
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $site_width $strip_edge_margin [expr {$die_width - $site_width}] [expr {$strip_edge_margin + $tile_height}]] \
+  -core_area [list $site_width $edge_margin [expr {$die_width - $site_width}] [expr {$edge_margin + $tile_height}]] \
   -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
@@ -48,7 +51,7 @@ foreach name $tiles index {0 1 2 3 4 5 6 7} {
     set x [expr {$east_start + ($index - 4) * ($tile_width + $strip_channel)}]
     set orient R0
   }
-  place_macro -macro_name $name -location [list [snap $x $site_width] $strip_edge_margin] -orientation $orient -exact
+  place_macro -macro_name $name -location [list [snap $x $site_width] $edge_margin] -orientation $orient
 }
 set center_low [expr {$strip_west_margin + 4 * $tile_width + 4 * $strip_channel}]
 set center_high [expr {$die_width - $center_low}]
@@ -62,10 +65,10 @@ set setup_master [$db findMaster fakeram7_64x256]
 set setup_width [expr {[$setup_master getWidth] / 1000.0}]
 set setup_height [expr {[$setup_master getHeight] / 1000.0}]
 set dispatcher_gap 24.0
-set setup_y [expr {$strip_edge_margin + $tile_height - $setup_height}]
-place_macro -macro_name [lindex $setup_rams 0] -orientation MY -exact \
+set setup_y [expr {$edge_margin + $tile_height - $setup_height}]
+place_macro -macro_name [lindex $setup_rams 0] -orientation MY \
   -location [list [snap [expr {$center_middle - $dispatcher_gap / 2 - $setup_width}] $site_width] $setup_y]
-place_macro -macro_name [lindex $setup_rams 1] -orientation R0 -exact \
+place_macro -macro_name [lindex $setup_rams 1] -orientation R0 \
   -location [list [snap [expr {$center_middle + $dispatcher_gap / 2}] $site_width] $setup_y]
 
 # bank SRAMs along the south edge, in four pairs facing a shared logic channel
@@ -79,9 +82,9 @@ set pair_width [expr {2 * $bank_width + $pair_gap}]
 set pair_space [expr {($center_high - $center_low - 4 * $pair_width) / 5}]
 foreach {west east} $bank_rams pair {0 1 2 3} {
   set x [expr {$center_low + $pair_space + $pair * ($pair_width + $pair_space)}]
-  place_macro -macro_name $west -orientation MY -exact -location [list [snap $x $site_width] $strip_edge_margin]
-  place_macro -macro_name $east -orientation R0 -exact \
-    -location [list [snap [expr {$x + $bank_width + $pair_gap}] $site_width] $strip_edge_margin]
+  place_macro -macro_name $west -orientation MY -location [list [snap $x $site_width] $edge_margin]
+  place_macro -macro_name $east -orientation R0 \
+    -location [list [snap [expr {$x + $bank_width + $pair_gap}] $site_width] $edge_margin]
 }
 
 # pins by neighbour: rasterizer north, depth unit south, register port west

@@ -85,19 +85,22 @@ proc first_register_reading {macro} {
   return $best
 }
 
-# the register on a clock net nearest to another register
-proc nearest_register_on {net register} {
-  lassign [[[ord::get_db_block] findInst $register] getLocation] x y
+# The register on the clock net whose clock arrives closest to that of another register, with
+# 0.2 ps counted for each micron between them.
+proc matching_register_on {registers register} {
+  set block [ord::get_db_block]
+  set target [get_property [get_pins [get_name [get_cells $register]]/CLK] arrival_max_rise]
+  lassign [[$block findInst $register] getLocation] x y
   set best ""
-  set best_distance 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] rx ry
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [$inst getName]
-      set best_distance $distance
+  set best_score 0
+  foreach name $registers {
+    set arrival [get_property [get_pins [get_name [get_cells $name]]/CLK] arrival_max_rise]
+    lassign [[$block findInst $name] getLocation] rx ry
+    set distance [expr {(abs($rx - $x) + abs($ry - $y)) / 1000.0}]
+    set score [expr {abs($arrival - $target) + 0.2 * $distance}]
+    if {$best eq "" || $score < $best_score} {
+      set best $name
+      set best_score $score
     }
   }
   return $best
