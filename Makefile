@@ -177,6 +177,11 @@ check-final-tile: $(TILE)/6_final.def
 check-final-top: $(TOP)/6_final.def $(TILE)/dbg_tile.lef
 	LEVEL=dbg_top STAGE=6_final DRC_STAGE=5_eco DEF=$< $(OPENROAD) -exit -no_init scripts/check_layout.tcl
 
+# the routed checks fed broken copies of the tile's final layout, each of which must fail
+.PHONY: check-layout-test
+check-layout-test: $(TILE)/6_final.def
+	OPENROAD=$(OPENROAD) bash tests/check_layout/run.sh
+
 # constraints and taps of each routed level
 early: early-tile early-top
 early-tile: $(TILE)/6_final.def
