@@ -49,6 +49,13 @@ if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/in/findings.txt"; th
   golden_x=dont_care
 fi
 
+# the synthesis stages guide the search through logic that layout repair rebuilt
+hints=""
+if [ -d "$BUILD_DIR/stages" ]; then
+  cp -r "$BUILD_DIR/stages" "$work/in/st"
+  hints="hints: ['in/st']"
+fi
+
 lib_list=$(for lib in $LIB_FILES; do printf "'%s', " "$(realpath "$lib")"; done)
 clocks="'clk'"
 constants="{scan_en: 0, test_mode: 0}"
@@ -72,6 +79,7 @@ threads: $THREADS
 budget_wall_s: 3000
 report_json: report.json
 log_file: eqcheck.log
+$hints
 $extra
 JOB
 if [ -s "$work/in/findings.txt" ]; then
