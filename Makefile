@@ -189,12 +189,12 @@ early-tile: $(TILE)/6_final.def
 early-top: $(TOP)/6_final.def
 	$(SIGNOFF) run signoff/dbg_top.toml --early $<
 
-# sources, benches and mutants
+# sources, benches, mutants and coverage (held from the RTL freeze on)
 design: design-tile design-top
 design-tile:
-	$(SIGNOFF) run signoff/dbg_tile.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/dbg_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 design-top:
-	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # the routed netlist of each level against its RTL
 equiv: equiv-tile equiv-top
