@@ -203,14 +203,15 @@ equiv-tile: $(TILE)/6_final.v
 equiv-top: $(TOP)/6_final.v
 	NETLIST=$< $(call prove_equal,dbg_top,$(TOP_RTL),dbg_tile,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib)
 
-# scan shift and reset from an unknown state, on the placed netlists in the simulator
+# scan shift and reset from an unknown state, on the routed netlists in the simulator
 .PHONY: scan-sim xcheck
-scan-sim: $(TILE)/3_place.v $(TOP)/3_place.v
-	SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_tile
-	SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_top
-xcheck: $(TILE)/3_place.v $(TOP)/3_place.v
-	SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh xcheck dbg_tile
-	SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh xcheck dbg_top
+NETLISTS := TILE_NETLIST=$(TILE)/6_final.v TOP_NETLIST=$(TOP)/6_final.v
+scan-sim: $(TILE)/6_final.v $(TOP)/6_final.v
+	$(NETLISTS) SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_tile
+	$(NETLISTS) SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_top
+xcheck: $(TILE)/6_final.v $(TOP)/6_final.v
+	$(NETLISTS) SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh xcheck dbg_tile
+	$(NETLISTS) SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh xcheck dbg_top
 
 model:
 	$(MAKE) -C model/murphi model

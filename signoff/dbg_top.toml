@@ -92,3 +92,8 @@ reason = "each raw reset enters a two-flop synchronizer of its own clock"
 scheme = "synchroniser"
 from = ["*u_reset.u_front_sync.stage2"]
 reason = "the synchronized clk_reg reset is passed to clk through a two-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word addressed, and no register field lies above bit 2 (CONTROL bits 0 and 1, STATUS bit 2 written with 1 to clear)"
