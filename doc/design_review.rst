@@ -69,8 +69,9 @@ runs carry the prefix ``tile:``.
      - serious
      - The clock-gate wrapper ORs the reset into the enable.
      - every top-bench run in the simulator, four-state from an unknown
-       start (run ``place-2``); gate-level runs from random starts not yet
-       run
+       start (run ``place-2``); the sign-off command's gate-level runs of the
+       tile from random starts (run ``tile-signoff-1``) and of the top (run
+       ``top-route-1``)
    * - DR-7
      - A vertex at depth 1.0 on a pixel side widens zmax to 1 + d, which
        wraps to 0; depth 0 wraps zmin to all ones.
@@ -122,9 +123,11 @@ runs carry the prefix ``tile:``.
      - 5% OCV each way on about 400 ps of clock path is 40 ps, not 20, and a
        separate macro tree adds more to the bank's forward loop.
      - minor
-     - Each SRAM's clock pin hangs on its merge register's leaf buffer; the
-       loop budget is about 380 ps.
-     - the bank loop's path report after the clock tree (not yet run)
+     - Each SRAM's clock pin hangs on the leaf of the register on its own
+       clock whose arrival matches the register that reads it; the loop
+       budget is about 380 ps.
+     - the routed top's path reports (run ``top-route-1``): bank 0's read
+       path misses by 95 ps after the tree, so the finding is not closed
    * - R2-1
      - A triangle with vertices (10.25, 10.25), (10.75, 10.25) and (10.25,
        10.75) lies inside one pixel; only its vertices give candidates, and

@@ -1478,7 +1478,8 @@ module dbg_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     shadow_clear();
-    quiet_from = 0;
+    // as for a reset in traffic, the reset stages take up to 16 cycles to act
+    quiet_from = 16;
     quiet_until = 1 << 30;
     scoreboard_on = 1;
     rst_n = 1'b0;
