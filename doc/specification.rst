@@ -534,8 +534,10 @@ Floorplan
 ---------
 
 The macro is a strip with its long edges north and south, between the coarse
-rasterizer and the depth unit. Its height is the tile's height plus 4.05 um
-above and below; its width is five times its height. From west to east it
+rasterizer and the depth unit. Its height is the tile's height plus 4.32 um
+above and below, a margin on both the row and the M4 track grid so that the
+macros' pins at the core's edges lie on tracks; its width is five times its
+height. From west to east it
 holds a 5 um margin, four tiles with 10 um channels, the center, four tiles
 with 10 um channels and a 5 um margin. The western tiles are mirrored (MY)
 and the eastern ones placed as drawn (R0), so every tile's pin edge faces the
@@ -548,11 +550,13 @@ center, and every tile is flush with the core's north and south edges.
      - size
      - derivation
    * - tile
-     - 80.35 x 181.98 um
-     - 9,024 um² of cells after scan swap at about 62% placement density,
-       height solved so that the strip is 5:1 with a 216 um center
+     - 85.752 x 190.080 um
+     - 9,067 um² of cells after scan swap, grown by 22% for repair, the
+       scan_en tree and hold buffers, at 68% utilization (67.6% in run
+       ``tile-signoff-1``), height solved so that the strip is 5:1 with a
+       center of about 216 um (4.05 um margins in that solution)
    * - strip (die)
-     - 950.40 x 190.08 um
+     - 993.60 x 198.72 um
      - 5:1
    * - center
      - 217.6 um wide
@@ -576,13 +580,20 @@ carries the macro's supply pins.
 Clocking
 --------
 
-``clk`` enters at the north center. The plan is a balanced spine east and west
-above the tiles, with the eight tile clock pins balanced to each other and the
-center's registers balanced to the mean tile register arrival, so that the
-skew across both levels stays within 120 ps; each bank SRAM's clock pin hangs
-on the leaf buffer of its merge register rather than on a tree of its own.
-``clk_reg`` has a small tree of its own at the west side. The clock trees are
-not built yet.
+``clk`` enters at the north center. One tree reaches the eight tile clock
+pins, balanced to each other, and the center's registers, which are balanced
+to the tiles' registers by counting each tile pin with the insertion delay of
+the tile's view. The skew across both levels must stay within 120 ps. Each
+SRAM's clock pin hangs on the leaf of a register on its own clock whose
+arrival matches that of the register that takes its read data, rather than on
+a tree of its own. ``clk_reg`` has a small tree of its own.
+
+The tile's tree runs from its west pin with leaves aimed at a 50 ps slew at
+SS and a 30 ps bound on skew, so that the registers on port paths stay within
+the sign-off command's 30 ps of the mean arrival (run ``tile-signoff-1``:
+311 to 325 ps). The top's tree does not yet meet its timing (run
+``top-route-1``): it clocks gated branches and the SRAMs apart from the
+registers that feed and read them.
 
 Clocks and resets
 -----------------
@@ -594,8 +605,11 @@ low.
 ``rst_n`` passes a two-flop synchronizer at the center and a pipeline of
 registers to the center and to every tile, so that all leave reset in the same
 cycle. Each tile registers ``core_rst`` once more at its pin, so its logic
-leaves reset one cycle after the center. Initialization lasts longer than that,
-so no record or broadcast reaches a tile in its last reset cycle. Control flops have synchronous resets; datapath flops have none. While
+leaves reset one cycle after the center. Initialization lasts longer than
+that, so no record or broadcast reaches a tile in its last reset cycle.
+Outputs are undefined until the reset stages have acted: up to 16 cycles of
+``clk`` at the top, two at a tile. Control flops have synchronous resets;
+datapath flops have none. While
 the core is in reset or initializing, the coverage and setup ports accept
 nothing. The register port refuses only during reset of either domain.
 

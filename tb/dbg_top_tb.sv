@@ -526,6 +526,11 @@ module dbg_top_tb;
         fail("depth_valid unknown");
       return;
     end
+    // the depth port is undefined until the reset stages have acted
+    if (!rst_n && cycle < quiet_from) begin
+      depth_held = 0;
+      return;
+    end
     if (!rst_n || (cycle >= quiet_from - 16 && cycle < quiet_until))
       depth_held = 0;
     if (depth_held && (depth_valid !== 1'b1 ||
