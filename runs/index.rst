@@ -2,9 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Slacks are at SS with 5% derates and
-the specification's uncertainty, with ideal clocks before the clock tree.
-Figures of the top rest on the tile's views from its placed layout and on the
-SRAMs' typical-only Liberty, so they are estimates.
+the specification's uncertainty, with ideal clocks before the clock tree, and
+hold at FF once both corners are loaded. Figures of the top rest on the
+tile's views and on the SRAMs' typical-only Liberty. Runs from
+``tile-signoff-1`` on are on the frozen RTL (commit ``2e910d3``).
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +70,33 @@ SRAMs' typical-only Liberty, so they are estimates.
      - 0
      - 67.4% utilization
      - ``tile-route-1.rst``
+   * - tile-signoff-1
+     - dbg_tile
+     - GDS and sign-off, SIGNOFF PASS
+     - +8.5 (flow), +14 (sign-off)
+     - 0
+     - +5.8 (flow), +5.6 (sign-off)
+     - 8 gcell edges at global route
+     - 0
+     - 10,947 (67.6% with taps)
+     - ``tile-signoff-1.rst``
+   * - mutants-2
+     - dbg_top
+     - mutants, 27 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-2.rst``
+   * - top-route-1
+     - dbg_top
+     - GDS and sign-off
+     - -84.8
+     - -9,440
+     - -85.4
+     - 151 gcell edges at global route
+     - 0
+     - 152,602 with the tiles
+     - ``top-route-1.rst``

@@ -13,3 +13,16 @@ dbg_tile,setup_slack_ns,0.014
 dbg_tile,synth_cells,55144
 dbg_tile,timed_endpoints,56082
 dbg_tile,wire_length_um,367187
+dbg_top,bench_edge_cycles_per_record,13
+dbg_top,bench_edge_cycles_per_record_horizontal,13
+dbg_top,bench_partial_pixels_per_kcycle,1329
+dbg_top,bench_result_to_write_cycles,8
+dbg_top,cell_area_um2,12897.3
+dbg_top,core_area_um2,188843
+dbg_top,die_area_um2,197448
+dbg_top,hold_slack_ns,-0.383035
+dbg_top,period_ns,0.7407
+dbg_top,power_mw,137.235
+dbg_top,setup_slack_ns,-1.58344
+dbg_top,synth_cells,56627
+dbg_top,wire_length_um,1.35584e+06
