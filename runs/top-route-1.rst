@@ -138,3 +138,44 @@ What each needs:
   its log holds a thousand warnings that clk and clk_reg have no common
   period. None of the four was judged.
 * ``ir``: 3.6% on VDD and 3.4% on VSS at bank 4's SRAM against 2%.
+
+Own checks across the hierarchy
+-------------------------------
+
+``make own-checks`` on the routed netlists and parasitics of both levels
+(sign-off build; the top's and the tile's SPEF from the flow's extraction,
+each tile copy read by its path; 109 minutes in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func, setup at SS
+     - -84.9 ps, TNS -8,679 ps, 352 endpoints; worst path across a tile
+       boundary +88.6 ps
+   * - flat timing, func, hold at FF
+     - -65.8 ps, 2,305 endpoints; inside the tiles -8.6 ps on scan inputs of
+       tile 5, where the tile alone met hold by 5.6 ps
+   * - flat timing, shift, setup at SS
+     - -1,630.5 ps (scan_en to the tiles)
+   * - flat timing, shift, hold at FF
+     - -250.9 ps, 2,342 endpoints
+   * - clock skew across both levels, clk
+     - 90.0 ps at SS (576.6 to 666.6 ps over 105,176 registers), 64.8 ps at
+       FF; worst pair across a tile boundary 39.6 ps; passes 120 ps
+   * - clock skew, clk_reg
+     - 19.7 ps at SS, 4.7 ps at FF
+   * - SLVT share
+     - 0% per level and over the design (674,748 cells)
+   * - tile utilization
+     - 67.6% against 68%
+
+Each flat-timing miss stands in ``signoff/pending``. The skew is taken from
+the midpoint of each register's early and late arrival, and in shift mode
+and at TT it was not measured.
+
+Scan and reset on the routed netlists: ``make scan-sim`` shifted through
+all 8 tile chains and all 80 top chains (longest 1,395 flops, 0 errors) and
+``make xcheck`` found no control output unknown after reset at either level.
+Both routed netlists were proved equal to the RTL (``make equiv``).
