@@ -6,6 +6,7 @@
     "rtl/common/dbg_sram_256x64.sv",
     "rtl/common/dbg_sram_64x256.sv",
     "rtl/common/dbg_sync.sv",
+    "rtl/common/dbg_test_gate.sv",
     "rtl/tile/dbg_bounds_reduce.sv",
     "rtl/tile/dbg_corner_eval.sv",
     "rtl/tile/dbg_cross_eval.sv",

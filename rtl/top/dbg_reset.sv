@@ -11,9 +11,11 @@ module dbg_reset (
 );
 
   logic       core_synced;
+  logic       core_bypass;
   logic       core_source;
   logic [2:0] core_pipe;
   logic       front_synced;
+  logic       front_bypass;
 
   // core reset
   dbg_sync u_core_sync (
@@ -23,7 +25,15 @@ module dbg_reset (
     .q   (core_synced)
   );
 
-  assign core_source = test_mode ? ~rst_n : core_synced;
+  // test_mode passes the raw reset around the synchronizer through a gate of
+  // its own, which keeps it from every register while test_mode is low
+  dbg_test_gate u_core_bypass (
+    .test_mode (test_mode),
+    .d         (~rst_n),
+    .q         (core_bypass)
+  );
+
+  assign core_source = core_bypass | (!test_mode & core_synced);
 
   // rst_tile still passes a channel slice and the tile input register, so the
   // center taps the pipeline two stages later and both leave reset together
@@ -44,7 +54,13 @@ module dbg_reset (
     .q   (front_synced)
   );
 
-  assign rst_reg = test_mode ? ~rst_reg_n : front_synced;
+  dbg_test_gate u_front_bypass (
+    .test_mode (test_mode),
+    .d         (~rst_reg_n),
+    .q         (front_bypass)
+  );
+
+  assign rst_reg = front_bypass | (!test_mode & front_synced);
 
   // clk_reg reset seen in clk
   dbg_sync u_reg_to_center (
