@@ -49,11 +49,22 @@ set_output_delay {*}$outside_reg -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside_reg -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan ports
-# the tester drives and samples the scan ports only in shift, so functional mode gives them a nominal 50 ps
-set_input_delay {*}$outside_core -max 50 [get_ports scan_in*]
-set_input_delay {*}$outside_core -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside_core -max 50 [get_ports scan_out*]
-set_output_delay {*}$outside_core -min 0 [get_ports scan_out*]
+# the tester drives and samples the scan ports only in shift, so functional mode gives them a nominal 50 ps;
+# chain 79 holds the register front end's clk_reg flops, every other chain is on clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 79} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside_core -max 50 $core_scan_in
+set_input_delay {*}$outside_core -min 0 $core_scan_in
+set_output_delay {*}$outside_core -max 50 $core_scan_out
+set_output_delay {*}$outside_core -min 0 $core_scan_out
+set_input_delay {*}$outside_reg -max 50 [get_ports {scan_in[79]}]
+set_input_delay {*}$outside_reg -min 0 [get_ports {scan_in[79]}]
+set_output_delay {*}$outside_reg -max 50 [get_ports {scan_out[79]}]
+set_output_delay {*}$outside_reg -min 0 [get_ports {scan_out[79]}]
 
 # asynchronous resets
 # both resets enter two-flop synchronizers, so only a bound on the wire to the first stage is kept

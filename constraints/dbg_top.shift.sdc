@@ -63,3 +63,12 @@ set_output_delay {*}$outside_reg -min 0 [get_ports {reg_ack reg_rdata*}]
 # with test_mode high the resets bypass their synchronizers, and the tester holds them through shift
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+
+# register front end crossings
+# every scan chain holds flops of one clock, so no shift path crosses between clk and clk_reg; the paths
+# that cross are the functional ones through the register handshake's two-flop synchronizers, which are
+# bounded to one shift period and have no hold check, as in the functional constraints
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk_reg] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]

@@ -1,5 +1,7 @@
 include = "signoff/dbg_top.limits.toml"
 design = "designs/dbg_top.json"
+# the timing audit of the flat top reads about 1,500 ports one by one and needed more than an hour
+patience = 3
 
 [files]
 synth = "build/dbg_top/1_synth.v"
