@@ -5,7 +5,8 @@ source flow/dbg_top/setup.tcl
 read_views $macro_lefs $macro_libs
 read_db $build_dir/2_floorplan.odb
 read_sdc constraints/dbg_top.func.sdc
-free_scan_enable
+flow_constraints
+keep_test_gates
 set_wire_values
 set_flow_dont_use
 run_hook repair_settings
@@ -20,8 +21,10 @@ stitch_scan_chains {{clk 64 15} {clk_reg 79 1}} scan_in scan_out 40.0
 # placement with the chains, then repair
 global_placement -timing_driven -incremental -density $density
 estimate_parasitics -placement
+free_test_mode
 buffer_ports
 repair_design
+hold_test_mode
 detailed_placement
 # a second pass takes up the ends that the first left as out of reach
 repair_timing -setup -setup_margin 10

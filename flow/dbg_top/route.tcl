@@ -13,7 +13,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/dbg_top.func.sdc
-free_scan_enable
+flow_constraints
 set_propagated_clock [all_clocks]
 
 # global route

@@ -85,23 +85,191 @@ proc first_register_reading {macro} {
   return $best
 }
 
-# The register on the clock net whose clock arrives closest to that of another register, with
-# 0.2 ps counted for each micron between them.
-proc matching_register_on {registers register} {
+# A macro's clock pin, hung on the tree near the pin. The candidates are the leaves that drive the
+# registers nearest the pin on the macro's own clock, taken directly, and the nets that drive those
+# leaves' buffers, taken through a buffer of the pin's own beside it. Each is tried in turn against
+# placement parasitics, and the one on which the pin's clock arrives closest to that of the register
+# that takes the macro's read data is kept. On a leaf alone, the pin's load and wire clocked the
+# SRAMs 25 to 90 ps after their readers.
+proc hang_macro_clock {macro registers reader buffer_name} {
+  set db [ord::get_db]
   set block [ord::get_db_block]
-  set target [get_property [get_pins [get_name [get_cells $register]]/CLK] arrival_max_rise]
-  lassign [[$block findInst $register] getLocation] x y
-  set best ""
-  set best_score 0
+  set inst [$block findInst $macro]
+  set iterm [$inst findITerm clk]
+  set pin [get_pins [get_name [get_cells $macro]]/clk]
+  set target [get_property [get_pins [get_name [get_cells $reader]]/CLK] arrival_max_rise]
+  lassign [$iterm getAvgXY] found x y
+  set distances {}
   foreach name $registers {
-    set arrival [get_property [get_pins [get_name [get_cells $name]]/CLK] arrival_max_rise]
     lassign [[$block findInst $name] getLocation] rx ry
-    set distance [expr {(abs($rx - $x) + abs($ry - $y)) / 1000.0}]
-    set score [expr {abs($arrival - $target) + 0.2 * $distance}]
-    if {$best eq "" || $score < $best_score} {
-      set best $name
-      set best_score $score
+    lappend distances [list $name [expr {abs($rx - $x) + abs($ry - $y)}]]
+  }
+  set leaves {}
+  foreach entry [lsort -integer -index 1 $distances] {
+    set net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
+    if {$net ni $leaves} {
+      lappend leaves $net
+    }
+    if {[llength $leaves] == 8} break
+  }
+  set parents {}
+  foreach leaf $leaves {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          set parent [$input getNet]
+          if {$parent ni $parents} {
+            lappend parents $parent
+          }
+        }
+      }
     }
   }
-  return $best
+  # the pin's own buffer, just outside the macro's edge that holds the pin
+  set box [$inst getBBox]
+  set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
+  set bx [expr {$side < 0 ? [$box xMin] - 3000 : [$box xMax] + 1000}]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] $buffer_name]
+  $buffer setLocation [expr {$bx / 54 * 54}] [expr {$y / 270 * 270}]
+  $buffer setPlacementStatus PLACED
+  set own [odb::dbNet_create $block ${buffer_name}_net]
+  $own setSigType CLOCK
+  [$buffer findITerm Y] connect $own
+
+  set best ""
+  foreach net [concat $leaves $parents] {
+    if {$net in $leaves} {
+      $iterm connect $net
+    } else {
+      $iterm connect $own
+      [$buffer findITerm A] connect $net
+    }
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    $iterm disconnect
+    [$buffer findITerm A] disconnect
+    set miss [expr {abs($arrival - $target)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+      set best_arrival $arrival
+    }
+  }
+  if {$best in $leaves} {
+    $iterm connect $best
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $own
+    set way "on [$best getName]"
+  } else {
+    $iterm connect $own
+    [$buffer findITerm A] connect $best
+    set way "through $buffer_name from [$best getName]"
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s %s at %.1f ps, its reader %s at %.1f ps" $macro $way $best_arrival $reader $target]
+}
+
+# The functional constraints with what the top's repairs need beyond them. scan_en is left free, as
+# at the tile, and bounded as shift bounds it: 5 ns less the tester's 1.5 ns and some margin. Left
+# unbounded, placement's buffering strung it along the strip through 57 buffers, 3.4 ns. The tiles'
+# clock pins get 12 ps more hold margin, since flat timing of the routed levels read hold at tile
+# inputs some 14 ps worse than the tile's views gave the top.
+proc flow_constraints {} {
+  free_scan_enable
+  set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+  set_max_delay -ignore_clock_latency 3000 -from [get_ports scan_en]
+  set_clock_uncertainty -hold 20 [get_pins u_tile*/clk]
+}
+
+# test_mode is held in both modes, so repairs leave its net alone: free it while ports are buffered
+# and limits repaired, so that its wire to the eight tiles gets buffers
+proc free_test_mode {} {
+  unset_case_analysis [get_ports test_mode]
+}
+
+proc hold_test_mode {} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# the test bypass gates of the reset synchronizers stay as drawn, so that test_mode keeps the raw
+# resets from every register in the functional mode
+proc keep_test_gates {} {
+  set gates [get_cells -hierarchical *_bypass.u_gate]
+  if {[llength $gates] != 2} {
+    error "setup: [llength $gates] test bypass gates found, not 2"
+  }
+  set_dont_touch $gates
+}
+
+# A clock gate over many registers gets a deep tree of its own, so that its clock pin is reached
+# well before its registers and its enable has that much less time: the setup skid's gates over
+# 512 registers were reached 196 ps early, and their enables from rast_setup_valid missed the
+# gating check. Each gate over more than $limit registers is split by location into copies over
+# at most $size registers each, which share its enable, test enable and clock.
+proc split_clock_gates {limit size} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $gate} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set count [llength $sinks]
+    if {$count <= $limit} continue
+    set groups [expr {($count + $size - 1) / $size}]
+    # columns across x, then groups down y within each column
+    set columns [expr {max(1, int(round(sqrt($groups))))}]
+    set per_column [expr {($count + $columns - 1) / $columns}]
+    set by_x [lsort -integer -index 1 $sinks]
+    set index 0
+    for {set column 0} {$column < $columns} {incr column} {
+      set slice [lsort -integer -index 2 [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+      set rows [expr {([llength $slice] + $size - 1) / $size}]
+      set per_row [expr {([llength $slice] + $rows - 1) / $rows}]
+      for {set row 0} {$row < $rows} {incr row} {
+        set group [lrange $slice [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
+        if {[llength $group] == 0} continue
+        if {$index == 0} {
+          set target $gate
+        } else {
+          set name "[$gate getName]_split$index"
+          set target [odb::dbInst_create $block [$gate getMaster] $name]
+          foreach pin {CLK ENA SE} {
+            [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          set net [odb::dbNet_create $block ${name}_gclk]
+          $net setSigType CLOCK
+          [$target findITerm GCLK] connect $net
+          foreach entry $group {
+            [lindex $entry 0] disconnect
+            [lindex $entry 0] connect $net
+          }
+          incr copies
+        }
+        set sx 0
+        set sy 0
+        foreach entry $group {
+          set sx [expr {$sx + [lindex $entry 1]}]
+          set sy [expr {$sy + [lindex $entry 2]}]
+        }
+        set n [llength $group]
+        $target setLocation [expr {$sx / $n / 54 * 54}] [expr {$sy / $n / 270 * 270}]
+        $target setPlacementStatus PLACED
+        incr index
+      }
+    }
+    puts "cts: [$gate getName] over $count registers split into $index gates"
+  }
+  puts "cts: $copies clock gate copies added"
 }
