@@ -4,7 +4,7 @@ source flow/dbg_top/setup.tcl
 read_corner_views $macro_lefs $macro_libs $fast_macro_libs
 read_db $build_dir/3_place.odb
 read_sdc constraints/dbg_top.func.sdc
-free_scan_enable
+flow_constraints
 set_wire_values
 set_flow_dont_use
 run_hook repair_settings
@@ -14,8 +14,8 @@ estimate_parasitics -placement
 
 # The tree builder would put the SRAMs on a tree of their own with the tiles, clocked apart from
 # the registers that read them. Their clock pins leave the clock before the tree is built. After
-# it, each joins the leaf of the register on its own clock whose arrival best matches that of the
-# register that takes its read data, which may be behind a clock gate.
+# it, each joins its own clock's tree near its pin, where it is clocked closest to the register that
+# takes its read data (hang_macro_clock).
 set block [ord::get_db_block]
 set ram_readers [dict create]
 set ram_clock_registers [dict create]
@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
   [$inst findITerm clk] disconnect
 }
 
+# clock gates over more than 128 registers split into copies over 64 at most (split_clock_gates)
+split_clock_gates 128 64
+detailed_placement
+estimate_parasitics -placement
+
 # one tree a clock from its port, skew bounded so that port registers stay near the mean arrival;
 # the tiles' clock pins count with the insertion delay of their views
 set tree_args {-root_buf BUFx24_ASAP7_75t_L
@@ -50,19 +55,17 @@ if {![run_hook clock_tree]} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set index 0
 dict for {name reader} $ram_readers {
-  set registers [dict get $ram_clock_registers [dict get $ram_clocks $name]]
-  set neighbour [matching_register_on $registers $reader]
-  set net [[[$block findInst $neighbour] findITerm CLK] getNet]
-  [[$block findInst $name] findITerm clk] connect $net
-  puts "cts: $name clocked from [$net getName] with $neighbour, read by $reader"
+  hang_macro_clock $name [dict get $ram_clock_registers [dict get $ram_clocks $name]] $reader clkbuf_ram_$index
+  incr index
 }
 set_propagated_clock [all_clocks]
 
 # port budgets count from the mean register arrival once the tree stands
 set ::clock_tree_built 1
 read_sdc constraints/dbg_top.func.sdc
-free_scan_enable
+flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree
