@@ -197,14 +197,17 @@ design-top:
 	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # the routed netlist of each level against its RTL
-equiv: equiv-tile equiv-top
+equiv: fold-test equiv-tile equiv-top
+# the folding of clock-gate copies ahead of the proof, fed copies that must fold and copies that must not
+fold-test:
+	bash tests/fold_gate_copies/run.sh
 equiv-tile: $(TILE)/6_final.v
 	NETLIST=$< $(call prove_equal,dbg_tile,$(TILE_RTL),,)
 equiv-top: $(TOP)/6_final.v
 	NETLIST=$< $(call prove_equal,dbg_top,$(TOP_RTL),dbg_tile,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib)
 
 # scan shift and reset from an unknown state, on the routed netlists in the simulator
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck fold-test
 NETLISTS := TILE_NETLIST=$(TILE)/6_final.v TOP_NETLIST=$(TOP)/6_final.v
 scan-sim: $(TILE)/6_final.v $(TOP)/6_final.v
 	$(NETLISTS) SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_tile
