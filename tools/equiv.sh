@@ -36,6 +36,10 @@ body = re.sub(r"\boutput (\[\d+:0\] )?scan_out;", r"wire \1scan_out;", body, cou
 open(sys.argv[2], "w").write(name + "(" + ",\n    ".join(ports) + ");" + body)
 EDIT
 
+# The top's layout splits large clock gates into copies; each copy's clock, enable and test enable
+# are checked to be its original's functions, and the copy is folded into its original.
+python3 scripts/fold_gate_copies.py "$work/in/net.v" "$work/in/net.v" $LIB_FILES
+
 # the reference names its black boxes in a file of its own
 if [ -e "$work/in/ref.v.boxes" ]; then
   paths=$(printf "  - ['in/ref.v', 'in/ref.v.boxes']\n  - ['in/net.v', 'in/ref.v.boxes']")
