@@ -17,12 +17,16 @@ dbg_top,bench_edge_cycles_per_record,13
 dbg_top,bench_edge_cycles_per_record_horizontal,13
 dbg_top,bench_partial_pixels_per_kcycle,1329
 dbg_top,bench_result_to_write_cycles,8
-dbg_top,cell_area_um2,12897.3
+dbg_top,cell_area_um2,14290.8
 dbg_top,core_area_um2,188843
 dbg_top,die_area_um2,197448
-dbg_top,hold_slack_ns,-0.383035
+dbg_top,excepted_endpoints,426
+dbg_top,exceptions,15
+dbg_top,hold_slack_ns,0.010627
+dbg_top,max_delays_ns,5.7407
 dbg_top,period_ns,0.7407
-dbg_top,power_mw,137.235
-dbg_top,setup_slack_ns,-1.58344
-dbg_top,synth_cells,56627
-dbg_top,wire_length_um,1.35584e+06
+dbg_top,power_mw,139.677
+dbg_top,setup_slack_ns,0.012595
+dbg_top,synth_cells,57245
+dbg_top,timed_endpoints,88293
+dbg_top,wire_length_um,1.35636e+06
