@@ -70,8 +70,9 @@ runs carry the prefix ``tile:``.
      - The clock-gate wrapper ORs the reset into the enable.
      - every top-bench run in the simulator, four-state from an unknown
        start (run ``place-2``); the sign-off command's gate-level runs of the
-       tile from random starts (run ``tile-signoff-1``) and of the top (run
-       ``top-route-1``)
+       tile from random starts (run ``tile-signoff-1``) and of the top, its
+       large clock gates split into copies that share the enable (run
+       ``top-route-2``)
    * - DR-7
      - A vertex at depth 1.0 on a pixel side widens zmax to 1 + d, which
        wraps to 0; depth 0 wraps zmin to all ones.
@@ -123,11 +124,14 @@ runs carry the prefix ``tile:``.
      - 5% OCV each way on about 400 ps of clock path is 40 ps, not 20, and a
        separate macro tree adds more to the bank's forward loop.
      - minor
-     - Each SRAM's clock pin hangs on the leaf of the register on its own
-       clock whose arrival matches the register that reads it; the loop
-       budget is about 380 ps.
-     - the routed top's path reports (run ``top-route-1``): bank 0's read
-       path misses by 95 ps after the tree, so the finding is not closed
+     - Each SRAM's clock pin is hung near the pin, on a leaf or through a
+       buffer of its own from the net above, where its clock with the pin's
+       own load arrives nearest that of the register that reads it; the
+       loop budget is about 380 ps.
+     - the routed top's sign-off slack (run ``top-route-2``): setup and hold
+       met in both modes at every corner, the SRAMs clocked 10 to 33 ps
+       after their readers; in run ``top-route-1``, with each SRAM on a
+       leaf alone, bank 0's read path missed by 95 ps after the tree
    * - R2-1
      - A triangle with vertices (10.25, 10.25), (10.75, 10.25) and (10.25,
        10.75) lies inside one pixel; only its vertices give candidates, and

@@ -573,9 +573,11 @@ the depth-unit pins in the middle third of the south edge. The register port,
 ``clk_reg`` and ``rst_reg_n`` are on the west edge, ``clk`` and ``rst_n`` at
 the north center, and the scan ports on the south edge outside the middle
 third, on the side of the tiles whose chains they carry. Taps in the short
-channel rows are added by script. The top routes signals on M1 to M7; M6 and
-M7 straps join the tiles' M5 and the center's grid to an M8 and M9 mesh that
-carries the macro's supply pins.
+channel rows are added by script. The top routes signals on M1 to M7; M6
+straps every 5.4 um and M7 straps every 10.8 um join the tiles' M5 and the
+center's grid to an M8 and M9 mesh, every 30 um, that carries the macro's
+supply pins. The M6 and M7 pitches are set by the drop at the SRAMs and the
+tiles, whose currents reach the grid through their own M4 and M5 pins.
 
 Clocking
 --------
@@ -583,17 +585,20 @@ Clocking
 ``clk`` enters at the north center. One tree reaches the eight tile clock
 pins, balanced to each other, and the center's registers, which are balanced
 to the tiles' registers by counting each tile pin with the insertion delay of
-the tile's view. The skew across both levels must stay within 120 ps. Each
-SRAM's clock pin hangs on the leaf of a register on its own clock whose
-arrival matches that of the register that takes its read data, rather than on
-a tree of its own. ``clk_reg`` has a small tree of its own.
+the tile's view. The skew across both levels must stay within 120 ps. A
+clock gate over more than 128 registers is split by location into copies over
+at most 64 before the tree is built, so that its clock pin is not reached far
+ahead of its registers and its enable keeps most of the cycle. Each SRAM's
+clock pin is hung on the register tree near the pin, rather than on a tree of
+its own: on a nearby leaf, or through a buffer of its own from the net above
+the leaves, wherever its clock, with the pin's load, arrives nearest that of
+the register that takes its read data. ``clk_reg`` has a small tree of its
+own.
 
 The tile's tree runs from its west pin with leaves aimed at a 50 ps slew at
 SS and a 30 ps bound on skew, so that the registers on port paths stay within
 the sign-off command's 30 ps of the mean arrival (run ``tile-signoff-1``:
-311 to 325 ps). The top's tree does not yet meet its timing (run
-``top-route-1``): it clocks gated branches and the SRAMs apart from the
-registers that feed and read them.
+311 to 325 ps).
 
 Clocks and resets
 -----------------
@@ -639,6 +644,8 @@ Test
 
 Scan is full: every flop is a scan flop, chains hold at most 1,500 flops of
 one clock, and ``scan_en`` drives every clock gate's test enable.
-``test_mode`` bypasses the reset synchronizers. The tile has
+``test_mode`` bypasses the reset synchronizers, through a kept AND gate
+behind the ``dbg_test_gate`` wrapper, so that with ``test_mode`` low the raw
+resets reach no register but the synchronizers' first stages. The tile has
 ``TILE_SCAN_CHAINS`` chains and the top passes them to its own ports, followed
 by the top's ``TOP_SCAN_CHAINS`` chains.

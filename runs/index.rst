@@ -5,7 +5,9 @@ One row per run that decided something. Slacks are at SS with 5% derates and
 the specification's uncertainty, with ideal clocks before the clock tree, and
 hold at FF once both corners are loaded. Figures of the top rest on the
 tile's views and on the SRAMs' typical-only Liberty. Runs from
-``tile-signoff-1`` on are on the frozen RTL (commit ``2e910d3``).
+``tile-signoff-1`` on are on the frozen RTL (commit ``2e910d3``);
+``top-route-2`` has the one change since, the reset bypass gate (commit
+``552e2fd``).
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +102,13 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 152,602 with the tiles
      - ``top-route-1.rst``
+   * - top-route-2
+     - dbg_top
+     - GDS and sign-off, SIGNOFF OPEN (the throughput goal alone)
+     - +3.1 (flow), +12.6 (sign-off)
+     - 0
+     - +10.8 (flow), +10.6 (sign-off)
+     - 28 gcell edges at global route
+     - 0
+     - 14,291 (own cells)
+     - ``top-route-2.rst``

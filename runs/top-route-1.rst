@@ -8,7 +8,7 @@ no router violation, but its clock tree leaves setup and hold misses, and the
 sign-off command fails the items listed below, each now in
 ``signoff/pending``.
 
-.. image:: pictures/dbg_top_route.png
+.. image:: pictures/top-route-1.png
    :width: 100%
 
 Outline
