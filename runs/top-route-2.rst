@@ -4,8 +4,10 @@ Second routed top: clock gates split, SRAM clocks hung by arrival, denser grid
 The top was taken again from synthesis to GDS with the tile of run
 ``tile-signoff-1`` as eight hardened copies, after the changes below, and
 judged by ``signoff run signoff/dbg_top.toml -j 8 --record``. The build is
-the one that ``make`` makes from the committed files (the CI build): the top
-was synthesized against the final tile views.
+the one that ``make`` makes from the committed files: the top was synthesized
+against the final tile views, and CI's clean build of the same commit wrote
+the same routed DEF for both levels (sha256 ``70eac414...`` for the top,
+``98dc144b...`` for the tile), in a ``make ci`` of 37 minutes that passed.
 
 .. image:: pictures/top-route-2.png
    :width: 100%
