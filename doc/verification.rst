@@ -92,7 +92,9 @@ These are not checked by any bench yet:
   third needs tile 6 to lag the others by more than the 11 to 12 cycles from
   release to re-broadcast, and the dealing keeps the tiles' partial-pixel
   counts within one of each other; 15 seeds of six stream shapes did not
-  reach it.
+  reach it. The sign-off run of ``top-route-2``, after the RTL's one change
+  since freeze, drew the same mutants: the same three survive, and of the
+  control draw the same one (91, a reset value of bank 4's ``write_valid``).
 * Four mutants of the tile survive (run record ``mutants-1``).
 
 Coverage
