@@ -121,3 +121,17 @@ Not judged here: the sign-off command's drc runs on 36 of the die's windows
 to the cells' pins) and no antenna rules. The tile's views for the top were
 written from this layout, one corner a session; the top's flat timing
 across both levels is in the top's record.
+
+Second run on the same layout
+-----------------------------
+
+The same tile was judged again with signoff 1.6d (``signoff run
+signoff/dbg_tile.toml -j 8``, 18 minutes), on the build that CI's clean
+checkout also makes (the same routed DEF, sha256 ``98dc144b...``)::
+
+    PASS  slack        30 of 30 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS dbg_tile: 27 passed; not applicable: frozen, macros, antenna,
+      rebuilt, levels, goals, faults
+
+Its figures lie within the sign-off command's 2% of ``runs/signoff.csv``.
