@@ -1,8 +1,9 @@
 # Judithel-DBG top: dispatcher, reduction network, crossbar and cache banks around eight dbg_tile instances
-# cells is set so that the size check's ceiling (1.5 times) is 60,000, twice the 30,000 estimate
+# the estimate of 30,000 own cells was corrected to 57,000 by the trial synthesis at CROSS_EVALUATORS = 2;
+# cells is set so that the size check's ceiling (1.5 times) is 114,000, twice that
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 76000
 
 [limits]
 ir_drop_pct = 2.0
@@ -70,12 +71,18 @@ output_ns = [0.0, 1.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# sustained partial-pixel rate of the workload run: 8 every 3 cycles is 2,667 per 1,000
+# sustained partial-pixel rate of the workload run at CROSS_EVALUATORS = 2, which the size rule set:
+# eight tiles at 12 / 2 cycles a partial pixel give 1,333 per 1,000 cycles, held to within 1%
 [[goal]]
 figure = "bench_partial_pixels_per_kcycle"
-min = 2660
+min = 1320
 
 # uncontended latency from a screen tile's last tile result to its cache write
 [[goal]]
 figure = "bench_result_to_write_cycles"
 max = 9
+
+# outline at RTL freeze: 993.60 x 198.72 um, 5:1, eight tiles with 10 um channels and the center
+[[goal]]
+figure = "die_area_um2"
+max = 197450
