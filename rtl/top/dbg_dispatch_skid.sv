@@ -45,6 +45,8 @@ module dbg_dispatch_skid #(
   end
 
   // entries, loaded straight from the pins
+  // the write slot is free whenever ready is high, so it loads in every ready
+  // cycle and the gate enable comes from flops rather than from the late valid
   logic [1:0][WIDTH-1:0] entry;
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
@@ -52,7 +54,7 @@ module dbg_dispatch_skid #(
 
     dbg_clock_gate u_gate (
       .clk     (clk),
-      .enable  (taken & (write_pointer == 1'(i))),
+      .enable  (in_ready & (write_pointer == 1'(i))),
       .rst     (rst),
       .test_en (scan_en),
       .gclk    (entry_clk)
