@@ -231,14 +231,15 @@ layout: $(TILE)/6_final.gds $(TOP)/6_final.gds
 
 ci: design layout check check-final early equiv
 
-# every level from its sources to GDS, the sign-off command at each level, then the own checks;
-# run with -k, so that every part runs and any failure fails the target
+# every level from its sources to GDS, the sign-off command at each level with its figures recorded,
+# then the own checks and the netlist runs; run with -k, so that every part runs and any failure fails
+# the target
 .PHONY: signoff-tile signoff-top
-signoff: signoff-tile signoff-top own-checks
+signoff: signoff-tile signoff-top own-checks equiv scan-sim xcheck
 signoff-tile: $(TILE)/6_final.gds
-	$(SIGNOFF) run signoff/dbg_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/dbg_tile.toml --record -j $(THREADS)
 signoff-top: $(TOP)/6_final.gds signoff-tile
-	$(SIGNOFF) run signoff/dbg_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/dbg_top.toml --record -j $(THREADS)
 own-checks: layout
 
 # the project's own checks across both levels, on the final views; outside CI
@@ -252,8 +253,8 @@ FLAT_CLOCKS ?= propagated
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   TOP_SPEF=$(FLAT_TOP_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) CLOCKS=$(FLAT_CLOCKS) SRAM_LIBS="$(SRAM_LIBS)"
 
-.PHONY: own-checks flat-timing clock-skew vt-mix tile-utilization own-checks-test
-own-checks: vt-mix tile-utilization flat-timing clock-skew
+.PHONY: own-checks flat-timing clock-skew bank-loop vt-mix tile-utilization own-checks-test
+own-checks: vt-mix tile-utilization flat-timing clock-skew bank-loop
 
 # one session a corner, setup at SS and hold at FF, in both modes
 flat-timing:
@@ -272,6 +273,15 @@ clock-skew:
 	  grep -E "^(ok|FAIL|PEND|note)|spread|^clock skew " $(OWN)/skew_func_$$corner.log; \
 	done; exit $$status
 
+# the bank's merge-and-forward loop at SS, flat and as the top's sign-off sees it
+bank-loop:
+	mkdir -p $(OWN)
+	status=0; for view in flat top; do \
+	  $(FLAT_ENV) TILE_LIB=$(TILE)/dbg_tile_SS.lib VIEW=$$view $(STA) -no_init -exit -threads 4 scripts/bank_loop.tcl \
+	    > $(OWN)/bank_loop_$$view.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|PEND|note|parasitics:|design:|banks:)|^bank loop [a-z]+( u_bank[0-9]+)?:|^outside the loop [a-z]+: worst" $(OWN)/bank_loop_$$view.log; \
+	done; exit $$status
+
 vt-mix:
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) $(PYTHON) scripts/vt_mix.py
 
@@ -280,7 +290,7 @@ tile-utilization:
 
 # each check fed an input that must fail
 own-checks-test:
-	$(FLAT_ENV) TILE_DEF=$(TILE)/6_final.def SRAM_LIBS="$(SRAM_LIBS)" STA=$(STA) bash tests/own_checks/run.sh vt_mix utilization unlinked parasitics slack skew
+	$(FLAT_ENV) TILE_DEF=$(TILE)/6_final.def SRAM_LIBS="$(SRAM_LIBS)" STA=$(STA) bash tests/own_checks/run.sh vt_mix utilization unlinked parasitics slack skew bank_loop
 
 
 clean:

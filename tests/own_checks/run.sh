@@ -96,6 +96,11 @@ PY
       expect_fail skew env TILE_NETLIST=$OUT/tile_late_clock.v TILE_SPEF= PENDING=$OUT/skew_pending CORNER=SS MODE=func \
         CLOCKS=propagated $STA -no_init -exit -threads 4 scripts/clock_skew.tcl
       ;;
+    bank_loop)
+      # a bank pattern that matches no instance
+      expect_fail bank_loop env VIEW=top BANKS='u_banks*' TILE_LIB=${TILE_LIB:-build/dbg_tile/dbg_tile_SS.lib} \
+        $STA -no_init -exit -threads 4 scripts/bank_loop.tcl
+      ;;
     skew_reference)
       printf "%s\n" clock_skew_clk_SS_dbg_top clock_skew_clk_SS_boundary clock_skew_clk_reg_SS_dbg_top > $OUT/skew_pending
       expect_pass skew_reference env TILE_SPEF= PENDING=$OUT/skew_pending CORNER=SS MODE=func \
