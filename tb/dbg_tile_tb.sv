@@ -129,6 +129,26 @@ module dbg_tile_tb;
       close_job(job, $urandom_range(1, 0) == 1);
     endfunction
 
+    // every pixel of a window, missed ones as partial, with a new record wherever the screen tile changes
+    function void exact_job(triangle_t t, int x0, int y0, int width, int height);
+      job_c job = new_job(t);
+      item_t record[$];
+      int record_x = x0 / 8;
+      int record_y = y0 / 8;
+      for (int y = y0; y < y0 + height; y++)
+        for (int x = x0; x < x0 + width; x++) begin
+          if (x / 8 != record_x || y / 8 != record_y) begin
+            add_record(job, record);
+            record.delete();
+            record_x = x / 8;
+            record_y = y / 8;
+          end
+          record.push_back(pixel_item(x, y, pixel_class(t, x, y) == 2));
+        end
+      add_record(job, record);
+      close_job(job, 1);
+    endfunction
+
     // triangles
 
     function int random_coordinate(int low, int high);
@@ -278,6 +298,43 @@ module dbg_tile_tb;
                                    (k < 2) ? 36'sh7ffffffff : 36'sh800000000,
                                    (k % 2 == 0) ? 36'sh800000000 : 36'sh7ffffffff),
                     500 + 6 * k - 1, 599, 5);
+
+      // A unit edge 1 standing on the top side, or lying on the left side, leaves the crossings of
+      // the long edges with that side less than one unit from its line. Their inside test against
+      // edge 1 then turns on the last bit of E_1(c00), which is odd here.
+      for (int k = 0; k < 5; k++)
+        for (int variant = 0; variant < 4; variant++) begin
+          longint xs = 256 * (800 + 4 * k + 64 * variant);
+          longint ys = 256 * 900;
+          longint a = (variant < 2) ? 1 + 30 * k : 255 - 30 * k;
+          logic signed [GRAD_BITS-1:0] gx = (variant % 2 == 0) ? 36'sd67108864 : -36'sd67108864;
+          logic signed [GRAD_BITS-1:0] gy = (variant == 0 || variant == 3) ? -36'sd67108864 : 36'sd67108864;
+          longint vx0 = (variant < 2) ? xs + 128 : xs + 700;
+          longint vy0 = (variant < 2) ? ys + 700 : ys + 128;
+          longint z0 = ((longint'(1) << 37) - longint'(gx) * (xs - vx0) - longint'(gy) * (ys - vy0)) >>> 8;
+          triangle_t t;
+          if (variant < 2) begin
+            t = plane_triangle(int'(vx0), int'(vy0), int'(xs + a), int'(ys - 1), int'(xs + a), int'(ys),
+                               32'(z0), gx, gy);
+            exact_job(t, int'(xs / 256), 899, 1, 2);
+          end else begin
+            t = plane_triangle(int'(vx0), int'(vy0), int'(xs - 1), int'(ys + a), int'(xs), int'(ys + a),
+                               32'(z0), gx, gy);
+            exact_job(t, int'(xs / 256) - 1, 900, 2, 1);
+          end
+        end
+
+      // A long, steep edge 1 on the right of the triangle: E_1(c00) reaches bit 23 where the edge
+      // crosses the right half of a top side, and that crossing is the pixel's lowest point
+      // (highest with the gradients negated).
+      for (int k = 0; k < 2; k++) begin
+        int bx = (2000 + 20 * k) * 256;
+        int by = 3000 * 256;
+        exact_job(plane_triangle(bx - 100 * 256, by + 100 * 256, bx + 37, by + 200 * 256 + 11, bx + 2037, by + 5,
+                                 32'sd536870912, (k == 0) ? -36'sd1048576 : 36'sd1048576,
+                                 (k == 0) ? 36'sd4194304 : -36'sd4194304),
+                  bx / 256 + 2, 3100, 3, 12);
+      end
     endfunction
 
     // sustained streams: one triangle's partial or full pixels, repeated over entries
@@ -298,6 +355,20 @@ module dbg_tile_tb;
           end
         end
         close_job(job, 1);
+      end
+    endfunction
+
+    // three full pixels and an end-marker token per triangle
+    function void token_stream_jobs(int count);
+      for (int n = 0; n < count; n++) begin
+        triangle_t t = make_triangle(256 * 64, 256 * 64, 0.2, 256 * 64 + 256 * 40, 256 * 64 + 100, 0.4,
+                                     256 * 64 + 300, 256 * 64 + 256 * 40, 0.7);
+        job_c job = new_job(t);
+        item_t record[$];
+        for (int k = 0; k < 3; k++)
+          record.push_back(pixel_item(66 + k, 66 + n % 4, 1));
+        add_record(job, record);
+        close_job(job, 0);
       end
     endfunction
 
@@ -409,6 +480,7 @@ module dbg_tile_tb;
   int releases_seen = 0;
   int partial_results = 0;
   int gap_percent = 0;
+  bit partial_tokens = 0;
 
   job_c bcast_job = null;
   int bcast_state = 0;
@@ -475,7 +547,7 @@ module dbg_tile_tb;
 
   function automatic void sample_outputs();
     // outputs are free in the first two cycles of a reset, since the tile registers core_rst too
-    if (core_rst && reset_age < 2)
+    if (core_rst && reset_age <= 2)
       return;
     if ($isunknown({credit, release_valid, res_valid}))
       fail("unknown value on credit, release_valid or res_valid");
@@ -585,6 +657,8 @@ module dbg_tile_tb;
     pix_token = item.token;
     pix_end = item.end_marker;
     pix_entry = ENTRY_BITS'(pixel_job.entry);
+    if (item.token && partial_tokens)
+      pix_full = 1'b0;
     if (!item.token) begin
       pix_tx = item.tx;
       pix_ty = item.ty;
@@ -697,6 +771,25 @@ module dbg_tile_tb;
     drain(20000);
   endtask
 
+  // A token costs the sequencer one cycle, as a full pixel does, so a stream of both takes one
+  // record a cycle. The tokens carry pix_full low, so a token taken for a partial pixel shows as a gap.
+  task automatic measure_token_rate();
+    int start;
+    int count;
+    int window = 600;
+    partial_tokens = 1;
+    builder.token_stream_jobs(200);
+    wait_cycles(100);
+    start = credits_seen;
+    wait_cycles(window);
+    count = credits_seen - start;
+    $display("FIGURE tile_token_stream_records_per_kcycle %0d", count * 1000 / window);
+    if (count < window - 2)
+      fail($sformatf("%0d records of full pixels and tokens in %0d cycles, one per cycle expected", count, window));
+    drain(20000);
+    partial_tokens = 0;
+  endtask
+
   initial begin : watchdog
     repeat (WATCHDOG_CYCLES) @(posedge clk);
     $display("BENCH FAIL (watchdog after %0d cycles)", WATCHDOG_CYCLES);
@@ -736,6 +829,7 @@ module dbg_tile_tb;
       "rate": begin
         measure_rate(0);
         measure_rate(1);
+        measure_token_rate();
       end
       "tokens": begin
         builder.token_jobs(200);
