@@ -133,27 +133,60 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(TILE)/dbg_tile.lef 
 	  GDS_IN="$(CELL_GDS) $(TILE)/6_final.gds" NO_LAYOUT="$(RAM_NAMES)" OUT=$@ TOP=dbg_top \
 	  $(KLAYOUT) -zz -r scripts/def_to_gds.py
 
-# hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-.PHONY: views
+# hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC by mode
+.PHONY: views check-views views-test
 VIEWS := build/views
-views: $(TILE)/6_final.gds $(TILE)/dbg_tile.lef $(TOP)/6_final.gds $(TOP)/views/dbg_top.lef
+HANDOFF_SDC := $(foreach level,dbg_tile dbg_top,$(foreach mode,func shift,$(VIEWS)/$(level)/$(level).$(mode).sdc))
+
+views: $(TILE)/6_final.gds $(TILE)/dbg_tile.lef $(TOP)/6_final.gds $(TOP)/views/dbg_top.lef $(HANDOFF_SDC)
 	mkdir -p $(VIEWS)/dbg_tile $(VIEWS)/dbg_top
 	cp $(TILE)/6_final.gds $(VIEWS)/dbg_tile/dbg_tile.gds
 	cp $(TILE)/dbg_tile.lef $(TILE)/dbg_tile_SS.lib $(TILE)/dbg_tile_TT.lib $(TILE)/dbg_tile_FF.lib $(VIEWS)/dbg_tile/
 	cp $(TILE)/6_final.v $(VIEWS)/dbg_tile/dbg_tile.v
 	cp $(TILE)/6_final.spef $(VIEWS)/dbg_tile/dbg_tile.spef
-	cp constraints/dbg_tile.func.sdc constraints/dbg_tile.shift.sdc $(VIEWS)/dbg_tile/
 	cp $(TOP)/6_final.gds $(VIEWS)/dbg_top/dbg_top.gds
 	cp $(TOP)/views/dbg_top.lef $(TOP)/views/dbg_top_SS.lib $(TOP)/views/dbg_top_TT.lib $(TOP)/views/dbg_top_FF.lib $(VIEWS)/dbg_top/
 	cp $(TOP)/6_final.v $(VIEWS)/dbg_top/dbg_top.v
 	cp $(TOP)/6_final.spef $(VIEWS)/dbg_top/dbg_top.spef
-	cp constraints/dbg_top.func.sdc constraints/dbg_top.shift.sdc $(VIEWS)/dbg_top/
 	ls -l $(VIEWS)/dbg_tile $(VIEWS)/dbg_top
 
 $(TOP)/views/dbg_top.lef: $(TOP)/6_final.odb flow/dbg_top/abstract.tcl $(TILE)/dbg_tile.lef
 	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_SS,CORNER=SS)
 	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_TT,CORNER=TT CELL_LIBS="$(CELL_LIBS_TT)")
 	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_FF,CORNER=FF CELL_LIBS="$(CELL_LIBS_FF)")
+
+# constraints of level $(1) in mode $(2), read on the routed netlist of $(3) at SS, then at FF, where
+# the file is written; macro views $(4) at SS and $(5) at FF
+define handoff_sdc
+	mkdir -p $(VIEWS)/work $(VIEWS)/$(1)
+	LEVEL=$(1) MODE=$(2) CORNER=SS LIBS="$(CELL_LIBS)" MACRO_LIBS="$(4)" NETLIST=$(3)/6_final.v SPEF=$(3)/6_final.spef \
+	  WORK_DIR=$(VIEWS)/work SDC_OUT=$@ $(STA) -no_init -exit -threads 4 scripts/write_handoff_sdc.tcl \
+	  > $(VIEWS)/work/$(1).$(2).SS.log 2>&1 || { tail -5 $(VIEWS)/work/$(1).$(2).SS.log; exit 1; }
+	LEVEL=$(1) MODE=$(2) CORNER=FF LIBS="$(CELL_LIBS_FF)" MACRO_LIBS="$(5)" NETLIST=$(3)/6_final.v SPEF=$(3)/6_final.spef \
+	  WORK_DIR=$(VIEWS)/work SDC_OUT=$@ $(STA) -no_init -exit -threads 4 scripts/write_handoff_sdc.tcl \
+	  > $(VIEWS)/work/$(1).$(2).FF.log 2>&1 || { tail -5 $(VIEWS)/work/$(1).$(2).FF.log; exit 1; }
+	grep -h -E "^dbg_" $(VIEWS)/work/$(1).$(2).SS.log $(VIEWS)/work/$(1).$(2).FF.log
+endef
+
+$(VIEWS)/dbg_tile/dbg_tile.%.sdc: constraints/dbg_tile.%.sdc $(TILE)/6_final.v $(TILE)/6_final.spef scripts/write_handoff_sdc.tcl
+	$(call handoff_sdc,dbg_tile,$*,$(TILE),,)
+
+$(VIEWS)/dbg_top/dbg_top.%.sdc: constraints/dbg_top.%.sdc $(TOP)/6_final.v $(TOP)/6_final.spef $(TILE)/dbg_tile.lef scripts/write_handoff_sdc.tcl
+	$(call handoff_sdc,dbg_top,$*,$(TOP),$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib,$(SRAM_LIBS) $(TILE)/dbg_tile_FF.lib)
+
+# the views read back in the tools that take them: one session a level and mode, each fails on a miss
+CHECK_VIEWS = VIEWS=$(VIEWS) CELL_LIBS="$(CELL_LIBS)" $(OPENROAD) -exit -no_init -threads 4 scripts/check_views.tcl
+check-views:
+	mkdir -p $(VIEWS)/work
+	status=0; for level in dbg_tile dbg_top; do \
+	  LEVEL=$$level DEF=build/$$level/6_final.def MODE=func $(CHECK_VIEWS) > $(VIEWS)/work/check_$$level.func.log 2>&1 || status=1; \
+	  LEVEL=$$level DEF=build/$$level/6_final.def MODE=shift CHECKS=sdc $(CHECK_VIEWS) > $(VIEWS)/work/check_$$level.shift.log 2>&1 || status=1; \
+	  grep -h -E "^(ok|FAIL|check-views)" $(VIEWS)/work/check_$$level.func.log $(VIEWS)/work/check_$$level.shift.log; \
+	done; exit $$status
+
+# the read-back fed one broken view of each kind, each of which must fail
+views-test:
+	VIEWS=$(VIEWS) CELL_LIBS="$(CELL_LIBS)" OPENROAD=$(OPENROAD) bash tests/views/run.sh
 
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan

@@ -1,72 +1,287 @@
 Integration notes
 =================
 
-Judithel-DBG is placed as one hard macro per raster engine, in a strip between
-the coarse rasterizer to the north and the depth unit to the south. Its ports
-and registers are given in the interface document; this page lists what the
-chip needs around it.
+Judithel-DBG is placed as one hard macro, ``dbg_top``, per raster engine, in
+a strip between the coarse rasterizer to the north and the depth unit to the
+south. The macro contains eight placed copies of the hardened tile
+``dbg_tile`` and ten SRAMs. Its ports and registers are given in the
+interface document. The figures below come from the routed top of run
+``top-route-2`` and the tile of run ``tile-signoff-1``, and each names its
+run. The macro is not signed off, because the throughput goal is open (see
+the README).
 
 Outline and pins
 ----------------
 
-The macro is 950.40 x 190.08 um (run ``place-2``), long edges north and south.
-The outline is re-derived from the tile at every layout and is not frozen yet.
+The macro is 993.60 x 198.72 um (run ``top-route-2``), long edges north and
+south, with its origin at the south-west corner. Signal pins are on M5 on the
+north and south edges and on M4 on the west edge. Positions are the pin
+centers along the edge, in um from the west end of the north and south edges
+and from the south end of the west edge (run ``top-route-2``).
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - edge
-   * - ``rast_*``
-     - north, middle third
+     - layer
+     - position (um)
+   * - ``rast_cov_*``
+     - north
+     - M5
+     - 401.9 to 450.0
+   * - ``rast_setup_valid``, ``rast_setup_ready``
+     - north
+     - M5
+     - 445.6, 445.7
+   * - ``rast_setup_packet``
+     - north
+     - M5
+     - 471.9 to 521.1
    * - ``clk``, ``rst_n``
-     - north, center
+     - north
+     - M5
+     - 496.8, 498.8
    * - ``depth_*``
-     - south, middle third
-   * - ``scan_*``, ``test_mode``
-     - south, outside the middle third
-   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - south
+     - M5
+     - 469.4 to 499.4
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 5.0 to 903.6, outside 331.2 to 662.4
+   * - ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 893.2, 177.3
+   * - ``reg_req``, ``reg_we``, ``reg_ack``, ``reg_rdata``, ``clk_reg``,
+       ``rst_reg_n``, ``reg_addr[15:2]``, ``reg_wdata`` but bits 19 to 10
      - west
+     - M4
+     - 0.8 to 10.5
+   * - ``reg_addr[1:0]``, ``reg_wdata[19:10]``
+     - west
+     - M4
+     - 196.8 to 197.9
 
-Signals route on M1 to M7 inside the macro. Supply pins are on the M8 and M9
-mesh; the chip's grid joins it from above.
+The middle third of the north and south edges runs from 331.2 to 662.4 um.
+Inside the macro, signals route on M1 to M7 and the supply mesh takes M8 and
+M9. The abstract blocks M1 to M9 over the whole outline, so the chip routes
+no signal over the macro.
 
-Clocks and resets
------------------
+Supplies and power grid
+-----------------------
 
-``clk`` runs at 740.7 ps and ``clk_reg`` at 10 ns; the two are asynchronous
-and the macro synchronizes every crossing itself. Both resets are active low
-and are sampled by synchronizers, so each clock must run while its reset is
-held. Each reset must stay low for at least 16 ``clk`` cycles and 4
-``clk_reg`` cycles. After ``rst_n`` rises the banks spend 256 cycles
-invalidating the cache, and the setup and coverage ports stay not ready until
-then; the register port answers during that time.
+The supply pins ``VDD`` and ``VSS`` are the macro's M8 and M9 mesh. Each net
+has 33 vertical M9 straps, 1.6 um wide at a 30 um pitch, from 4.31 to
+194.41 um, and 7 horizontal M8 straps, 1.6 um wide at a 30 um pitch, across
+the width of the macro. The ``VDD`` straps are centered at x = 8.654 + 30 k um
+on M9 and y = 12.92 + 30 k um on M8, and the ``VSS`` straps 2.6 um west and
+south of them (run ``top-route-2``). Below the mesh, M7 straps every
+10.8 um and M6 straps every 5.4 um reach the M5 straps of the tiles and of
+the center and the M4 pins of the SRAMs.
 
-Timing budgets
+The chip's grid must join every M9 strap of both nets from above (M9 to the
+chip's next layer), along its length. The drop figures below assume that the
+supply is fed over the whole of the M9 pins, so a chip that joins fewer
+straps, or joins them only at their ends, adds its own drop to them.
+
+Power and drop
 --------------
 
-The macro's constraints assume, against the mean clock arrival at its
-registers: 330 ps of outside delay on every rasterizer port in both
-directions, 300 ps on every depth-unit port, and 4 ns on the register port
-against ``clk_reg``. Every output comes from a register. ``depth_ready`` is
-the one input that is not registered at the pin: it drives the load of the
-output register and the pop of the eviction queue inside its 300 ps budget.
+The sign-off power of the top on the bench's workload at SS (0.63 V, 100 C),
+at the 740.7 ps clock, is 139.7 mW (run ``top-route-2``). Of this, 123.9 mW
+is counted as macro power: the eight tiles' views and 2 mW for each of the
+ten SRAMs, since the SRAM views carry no power. The static drop at that power
+is 1.58% on ``VDD`` (9.97 mV, at ``u_bank5.u_sram.u_ram``) and 1.51% on
+``VSS`` (9.54 mV, at ``u_bank4.u_sram.u_ram``), against the top's 2% share of
+the specification's 3% (run ``top-route-2``). The tile's own drop stays
+within its 1% share (run ``tile-signoff-1``). The chip's grid and bumps add to
+these figures. The power, and the drop at the SRAMs, rest on the 2 mW
+assumption and are estimates.
+
+Clocks
+------
+
+``clk`` runs at 740.7 ps and ``clk_reg`` at 10 ns. The two are asynchronous,
+and the macro synchronizes every crossing itself. Each clock has its own tree
+inside the macro, from its pin. The chip must balance its registers that talk
+to the macro against the insertion delays below, which are the clock's early
+and late arrival, with the 5% derates, at the register that the port budgets
+are measured from, the one nearest the mean arrival (run ``top-route-2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion delay at SS, early to late (ps)
+     - insertion delay at FF, early to late (ps)
+   * - ``clk``
+     - 532.3 to 615.7
+     - 332.0 to 380.3
+   * - ``clk_reg``
+     - 124.7 to 149.1
+     - 73.7 to 86.6
+
+The skew over every register of both levels is 69.8 ps at SS and 57.1 ps at
+FF, against the specification's 120 ps, and the sign-off command reads
+68.4 ps (run ``top-route-2``). The tiles' registers are clocked some 20 to
+50 ps after the center's, and the ten SRAMs 10 to 33 ps after the registers
+that take their read data, from their typical view (run ``top-route-2``).
+
+Resets
+------
+
+``rst_n`` and ``rst_reg_n`` are active low and asynchronous to the chip's
+logic. Each passes a two-flop synchronizer, so each clock must run while its
+reset is held. Each reset must stay low for at least 4 ``clk_reg`` cycles and
+16 ``clk`` cycles. Either reset can be asserted alone or both together.
+After ``rst_n`` rises, the banks invalidate their 256 entries, and the
+setup and coverage ports take nothing until ``STATUS.initialized`` reads 1.
+The register port answers during that time. What a reset of one domain alone
+does to an access in flight is given in the interface document.
+
+Port timing
+-----------
+
+Every output comes from a register, and every input is registered at the
+pin except ``depth_ready``, which drives the load of the output register and
+the pop of the eviction queue inside its budget. The budgets below are those
+of the macro's constraints, counted from the mean clock arrival at its
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay, max (ps)
+     - outside delay, min (ps)
+   * - ``rast_*`` inputs and outputs
+     - ``clk``
+     - 330
+     - 0
+   * - ``depth_*`` inputs and outputs
+     - ``clk``
+     - 300
+     - 0
+   * - ``reg_*`` inputs and outputs
+     - ``clk_reg``
+     - 4,000
+     - 0
+   * - ``scan_*`` in the functional mode
+     - ``clk`` (chain 79 ``clk_reg``)
+     - 50
+     - 0
+   * - ``scan_*`` and ``scan_en`` in shift
+     - ``clk`` (chain 79 ``clk_reg``)
+     - 1,500
+     - 0
+
+The hand-off constraints give the same budgets against the clock at the
+macro's pin. A -max delay has the late insertion delay at SS added (inputs)
+or taken off (outputs), and a -min delay the early one at FF, so a
+``rast_*`` input reads 945.7 ps max and 332.0 ps min, and a ``rast_*`` output
+-285.7 ps max and -332.0 ps min (run ``top-route-2``). Setup at SS and hold at FF then come out as
+in sign-off, which checks them at those corners. Hold read at SS and setup
+read at FF are off by the difference between the corners' insertion delays
+(200.3 ps and 235.4 ps on ``clk``, 51.0 ps and 62.5 ps on ``clk_reg``, run
+``top-route-2``), so a chip that times the macro's ports there must shift the budgets by that
+difference.
+
+The register port is a four-phase handshake, so its timing is mostly the
+host's. The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` from before
+``reg_req`` rises until ``reg_ack`` rises. ``reg_rdata`` is valid while
+``reg_ack`` is high. The 4 ns budgets cover the host's flops and wires on
+``clk_reg``. The resets carry a bound of one core period to the first stage
+of their synchronizers (740.7 ps in the functional mode, 5 ns in shift), and
+no hold check.
 
 Test
 ----
 
-In shift mode both clocks run at 200 MHz, ``scan_en`` is 1 and ``test_mode``
-is held at 1, which bypasses the reset synchronizers. There are 80 chains:
-tile ``t`` chain ``c`` on ``scan_in[8 t + c]``, then fifteen top chains on
-``clk`` and one on ``clk_reg`` (64 to 79), each at most 1,500 flops. The
-scan flops (SDFH) have only an inverting output, so a chain may invert the
-data it shifts; the shift simulation of every chain is still to be written.
+Scan is full, and every chain holds flops of one clock. In shift both clocks
+run at 200 MHz from one source, ``scan_en`` is 1 and ``test_mode`` is held at
+1, which bypasses the reset synchronizers. In functional operation and in
+capture, ``scan_en`` and ``test_mode`` are 0. There are 80 chains: tile ``t``
+chain ``c`` on ``scan_in[8 t + c]`` and ``scan_out[8 t + c]`` (0 to 63),
+then fifteen top chains on ``clk`` (64 to 78) and one on ``clk_reg`` (79).
+The longest chain holds 1,395 flops in a tile (run ``tile-signoff-1``) and
+1,062 at the top (run ``top-route-2``), against the specification's 1,500.
+Each link runs from a scan flop's inverting output to the next flop's scan
+input, so a chain of odd length returns its input inverted. ``make
+scan-sim`` shifts a pattern through every chain of the routed netlists and
+prints each chain's length and parity.
 
 Hand-off views
 --------------
 
-The GDS, the tile abstract, the Liberty views, the netlists with scan and the
-parasitics are not built yet: the layout stops after placement. The
-constraints by mode are in ``constraints/`` (``dbg_top.func.sdc``,
-``dbg_top.shift.sdc``, and the tile's pair). Figures that rest on the SRAMs'
-typical-only Liberty are estimates.
+``make views`` writes the views of both levels into ``build/views`` (the
+make variable ``VIEWS``). Each view is written from the final layout of its
+level by the flow's scripts, so that a rebuild gives them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - rests on
+   * - ``dbg_top.gds``
+     - the macro's layout, with the tile's GDS merged
+     - the kit's cell GDS, with the SRAMs as references without layout
+   * - ``dbg_top.lef``
+     - the abstract: outline, pins, and M1 to M9 blocked over the outline
+     - the routed top
+   * - ``dbg_top_SS.lib``, ``_TT``, ``_FF``
+     - timing models at SS, TT and FF, one session a corner, from the
+       functional constraints without driving cells, with ``scan_en`` free
+     - the routed top and its parasitics, the tile's model of the same
+       corner, and the SRAMs' typical view at every corner
+   * - ``dbg_top.v``
+     - the routed netlist, with scan, taps and fill
+     - the kit's cells, the SRAMs and ``dbg_tile``
+   * - ``dbg_top.spef``
+     - the routed top's parasitics, without the tiles' own, which are in
+       ``dbg_tile.spef``
+     - the kit's extraction rules
+   * - ``dbg_top.func.sdc``, ``dbg_top.shift.sdc``
+     - the constraints by mode, written by the timing tool with the port
+       budgets as numbers against the clock at the pin
+     - the insertion delays of the clock table
+   * - ``dbg_tile.*``
+     - the same views of the tile
+     - the routed tile
+
+The hand-off constraints are in ps and fF, the units of the kit's timing
+views. They keep no comments, so the reason for each exception (the resets'
+bound and the crossings between ``clk`` and ``clk_reg``) stands beside it in
+the macro's own constraints, ``constraints/dbg_top.func.sdc`` and
+``constraints/dbg_top.shift.sdc``. The tile's constraints assume ``clk``
+insertion delays of 321.1 ps (late at SS) and 167.1 ps (early at FF) (run
+``tile-signoff-1``). The timing models of both levels contain the clock
+insertion delay in their arcs, and have no arc at ``test_mode``, which the
+functional mode holds at 0, or at an input that no cell reads
+(``reg_addr[1:0]`` and every ``reg_wdata`` bit above bit 2, run
+``top-route-2``).
+
+``make check-views`` reads the views back in the tools that take them, one
+line a check, and fails on any miss, missing file or message that it does
+not expect. The abstract must match the outline of the routed DEF and carry
+the netlist's ports as pins, besides ``VDD`` and ``VSS``. Each timing model
+must carry the same pins as the netlist and the abstract, every pin timed
+against its own clock. Every instance of the netlist must link to a timing
+view, except taps, decaps and fill, which have none in the kit. The
+parasitics must annotate every net that has a load. The constraints must
+stand alone, state their insertion delays, and read on the netlist with no
+warning. The GDS is not read back, since the sign-off command's DRC and LVS
+judge it. ``make views-test`` feeds the check one broken view of each kind,
+each of which must fail.
+
+The SRAMs are ``fakeram7_64x256`` (the two setup SRAMs,
+``u_dispatch.u_setup.u_low.u_ram`` and ``u_dispatch.u_setup.u_high.u_ram``)
+and ``fakeram_256x64`` (the eight bank SRAMs, ``u_bank0.u_sram.u_ram`` to
+``u_bank7.u_sram.u_ram``). The kit has only their abstracts and typical
+timing views, so the GDS holds references to these two cells without their
+layout, and the chip must supply both cells. Timing through the SRAMs, their
+power and the drop at them are estimates, because their typical view is used
+at every corner with a 10% derate.

@@ -6,13 +6,23 @@ read_views $macro_lefs $macro_libs
 read_db $build_dir/6_final.odb
 set_wire_values
 set ::clock_tree_built 1
-read_sdc constraints/dbg_tile.func.sdc
+
+# The views are timed from the functional constraints less their driving cells, which a timing
+# model can count into every arc. A later set_drive does not clear a driving cell.
+set sdc $build_dir/abstract_$corner.sdc
+set in [open constraints/dbg_tile.func.sdc]
+set out [open $sdc w]
+foreach line [split [read $in] \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+read_sdc $sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 
-# The top drives every input through its own cells and tree, so no port's driving cell may enter
-# the arcs. Clearing them leaves the views as if the SDC had no set_driving_cell.
-set_drive 0 [all_inputs]
 read_spef $build_dir/6_final.spef
 
 # one corner a session, so that each view keeps its own clock-to-output
