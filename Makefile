@@ -289,31 +289,32 @@ FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 .PHONY: own-checks flat-timing clock-skew bank-loop vt-mix tile-utilization own-checks-test
 own-checks: vt-mix tile-utilization flat-timing clock-skew bank-loop
 
-# one session a corner, setup at SS and hold at FF, in both modes
-flat-timing:
+# one session a corner and mode, setup at SS and hold at FF; each session reads the whole flat design,
+# so the sessions are pattern targets of their own (never phony, or make skips their rule) that make -j
+# can run side by side
+FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
+flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
+flat-%:
 	mkdir -p $(OWN)
-	status=0; for mode in func shift; do for corner in SS FF; do \
-	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl \
-	    > $(OWN)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(ok|FAIL|PEND|note|parasitics:|design:)|^flat " $(OWN)/flat_$${mode}_$$corner.log; \
-	done; done; exit $$status
+	$(FLAT_ENV) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl > $(OWN)/flat_$*.log 2>&1; status=$$?; \
+	  grep -E "^(ok|FAIL|PEND|note|parasitics:|design:)|^flat " $(OWN)/flat_$*.log; exit $$status
 
-clock-skew:
+clock-skew: skew-SS skew-FF
+skew-%:
 	mkdir -p $(OWN)
-	status=0; for corner in SS FF; do \
-	  $(FLAT_ENV) MODE=func CORNER=$$corner $(STA) -no_init -exit -threads 4 scripts/clock_skew.tcl \
-	    > $(OWN)/skew_func_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(ok|FAIL|PEND|note)|spread|^clock skew " $(OWN)/skew_func_$$corner.log; \
-	done; exit $$status
+	$(FLAT_ENV) MODE=func CORNER=$* $(STA) -no_init -exit -threads 4 scripts/clock_skew.tcl \
+	  > $(OWN)/skew_func_$*.log 2>&1; status=$$?; \
+	  grep -E "^(ok|FAIL|PEND|note)|spread|^clock skew " $(OWN)/skew_func_$*.log; exit $$status
 
 # the bank's merge-and-forward loop at SS, flat and as the top's sign-off sees it
-bank-loop:
+bank-loop: bank-loop-flat bank-loop-top
+bank-loop-%:
 	mkdir -p $(OWN)
-	status=0; for view in flat top; do \
-	  $(FLAT_ENV) TILE_LIB=$(TILE)/dbg_tile_SS.lib VIEW=$$view $(STA) -no_init -exit -threads 4 scripts/bank_loop.tcl \
-	    > $(OWN)/bank_loop_$$view.log 2>&1 || status=1; \
-	  grep -E "^(FAIL|PEND|note|parasitics:|design:|banks:)|^bank loop [a-z]+( u_bank[0-9]+)?:|^outside the loop [a-z]+: worst" $(OWN)/bank_loop_$$view.log; \
-	done; exit $$status
+	$(FLAT_ENV) TILE_LIB=$(TILE)/dbg_tile_SS.lib VIEW=$* $(STA) -no_init -exit -threads 4 scripts/bank_loop.tcl \
+	  > $(OWN)/bank_loop_$*.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|PEND|note|parasitics:|design:|banks:)|^bank loop [a-z]+( u_bank[0-9]+)?:|^outside the loop [a-z]+: worst" \
+	    $(OWN)/bank_loop_$*.log; exit $$status
 
 vt-mix:
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) $(PYTHON) scripts/vt_mix.py
