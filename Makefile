@@ -294,14 +294,14 @@ own-checks: vt-mix tile-utilization flat-timing clock-skew bank-loop
 # can run side by side
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
-flat-%:
+flat-%: layout
 	mkdir -p $(OWN)
 	$(FLAT_ENV) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	  $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl > $(OWN)/flat_$*.log 2>&1; status=$$?; \
 	  grep -E "^(ok|FAIL|PEND|note|parasitics:|design:)|^flat " $(OWN)/flat_$*.log; exit $$status
 
 clock-skew: skew-SS skew-FF
-skew-%:
+skew-%: layout
 	mkdir -p $(OWN)
 	$(FLAT_ENV) MODE=func CORNER=$* $(STA) -no_init -exit -threads 4 scripts/clock_skew.tcl \
 	  > $(OWN)/skew_func_$*.log 2>&1; status=$$?; \
@@ -309,17 +309,17 @@ skew-%:
 
 # the bank's merge-and-forward loop at SS, flat and as the top's sign-off sees it
 bank-loop: bank-loop-flat bank-loop-top
-bank-loop-%:
+bank-loop-%: layout
 	mkdir -p $(OWN)
 	$(FLAT_ENV) TILE_LIB=$(TILE)/dbg_tile_SS.lib VIEW=$* $(STA) -no_init -exit -threads 4 scripts/bank_loop.tcl \
 	  > $(OWN)/bank_loop_$*.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|PEND|note|parasitics:|design:|banks:)|^bank loop [a-z]+( u_bank[0-9]+)?:|^outside the loop [a-z]+: worst" \
 	    $(OWN)/bank_loop_$*.log; exit $$status
 
-vt-mix:
+vt-mix: layout
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) $(PYTHON) scripts/vt_mix.py
 
-tile-utilization:
+tile-utilization: layout
 	DEF=$(TILE)/6_final.def LEVEL=dbg_tile $(PYTHON) scripts/utilization.py
 
 # each check fed an input that must fail
