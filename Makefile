@@ -75,8 +75,8 @@ $(TILE)/6_final.odb: $(TILE)/5_eco.odb flow/dbg_tile/final.tcl
 $(TILE)/5_route.spef $(TILE)/5_route.def: $(TILE)/5_route.odb ;
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
 
-# GDS: the layout's wires with the kit's cells and, at the top, the tile's own GDS; the kit
-# has no layout of its SRAMs
+# GDS from the layout and the kit's cells, with the tile's own GDS at the top. The kit has no
+# layout of its SRAMs, so they are streamed as empty cells.
 KLAYOUT ?= klayout
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -155,8 +155,8 @@ $(TOP)/views/dbg_top.lef: $(TOP)/6_final.odb flow/dbg_top/abstract.tcl $(TILE)/d
 	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_TT,CORNER=TT CELL_LIBS="$(CELL_LIBS_TT)")
 	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_FF,CORNER=FF CELL_LIBS="$(CELL_LIBS_FF)")
 
-# constraints of level $(1) in mode $(2), read on the routed netlist of $(3) at SS, then at FF, where
-# the file is written; macro views $(4) at SS and $(5) at FF
+# constraints of level $(1) in mode $(2) on the routed netlist of $(3), read at SS and then at FF,
+# where the file is written, with macro views $(4) at SS and $(5) at FF
 define handoff_sdc
 	mkdir -p $(VIEWS)/work $(VIEWS)/$(1)
 	LEVEL=$(1) MODE=$(2) CORNER=SS LIBS="$(CELL_LIBS)" MACRO_LIBS="$(4)" NETLIST=$(3)/6_final.v SPEF=$(3)/6_final.spef \
@@ -174,7 +174,7 @@ $(VIEWS)/dbg_tile/dbg_tile.%.sdc: constraints/dbg_tile.%.sdc $(TILE)/6_final.v $
 $(VIEWS)/dbg_top/dbg_top.%.sdc: constraints/dbg_top.%.sdc $(TOP)/6_final.v $(TOP)/6_final.spef $(TILE)/dbg_tile.lef scripts/write_handoff_sdc.tcl
 	$(call handoff_sdc,dbg_top,$*,$(TOP),$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib,$(SRAM_LIBS) $(TILE)/dbg_tile_FF.lib)
 
-# the views read back in the tools that take them: one session a level and mode, each fails on a miss
+# the views read back in the tools that take them, one session a level and mode, each failing on a miss
 CHECK_VIEWS = VIEWS=$(VIEWS) CELL_LIBS="$(CELL_LIBS)" $(OPENROAD) -exit -no_init -threads 4 scripts/check_views.tcl
 check-views:
 	mkdir -p $(VIEWS)/work
@@ -265,8 +265,7 @@ layout: $(TILE)/6_final.gds $(TOP)/6_final.gds
 ci: design layout check check-final early equiv
 
 # every level from its sources to GDS, the sign-off command at each level with its figures recorded,
-# then the own checks and the netlist runs; run with -k, so that every part runs and any failure fails
-# the target
+# then the own checks and the netlist runs. Run it with -k so that every part runs.
 .PHONY: signoff-tile signoff-top
 signoff: signoff-tile signoff-top own-checks equiv scan-sim xcheck
 signoff-tile: $(TILE)/6_final.gds
@@ -275,7 +274,7 @@ signoff-top: $(TOP)/6_final.gds signoff-tile
 	$(SIGNOFF) run signoff/dbg_top.toml --record -j $(THREADS)
 own-checks: layout
 
-# the project's own checks across both levels, on the final views; outside CI
+# the project's own checks across both levels on the final views, outside CI
 STA ?= sta
 OWN := build/own_checks
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
@@ -289,9 +288,9 @@ FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 .PHONY: own-checks flat-timing clock-skew bank-loop vt-mix tile-utilization own-checks-test
 own-checks: vt-mix tile-utilization flat-timing clock-skew bank-loop
 
-# one session a corner and mode, setup at SS and hold at FF; each session reads the whole flat design,
-# so the sessions are pattern targets of their own (never phony, or make skips their rule) that make -j
-# can run side by side
+# one session a corner and mode, setup at SS and hold at FF. Each reads the whole flat design, so each
+# is a pattern target of its own that make -j can run beside the others. They must not be phony, or
+# make skips their rule.
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 flat-timing: $(addprefix flat-,$(FLAT_SESSIONS))
 flat-%: layout

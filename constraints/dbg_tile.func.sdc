@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test pins in functional mode
-# scan_en and test_mode are tied low by the top in functional operation and at-speed capture
+# scan_en and test_mode are held low in functional operation and at-speed capture
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

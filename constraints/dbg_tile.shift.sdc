@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test pins in shift
-# test_mode is held high for the whole test session
+# test_mode is held high through shift
 set_case_analysis 1 [get_ports test_mode]
 
 # boundary electrical

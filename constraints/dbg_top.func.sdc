@@ -49,8 +49,8 @@ set_output_delay {*}$outside_reg -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside_reg -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan ports
-# the tester drives and samples the scan ports only in shift, so functional mode gives them a nominal 50 ps;
-# chain 79 holds the register front end's clk_reg flops, every other chain is on clk
+# the tester uses the scan ports only in shift, so the functional mode gives them a nominal 50 ps.
+# Chain 79 holds the register front end's clk_reg flops and every other chain is on clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 79} {incr chain} {

@@ -8,7 +8,7 @@ set_clock_uncertainty -setup 22 [get_clocks clk_reg]
 set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 
 # test pins in shift
-# test_mode is held high for the whole test session
+# test_mode is held high through shift
 set_case_analysis 1 [get_ports test_mode]
 
 # boundary electrical
@@ -29,7 +29,7 @@ set outside_core [at_mean_arrival clk]
 set outside_reg [at_mean_arrival clk_reg]
 
 # scan ports from the tester
-# chain 79 holds the register front end's clk_reg flops, every other chain is on clk
+# chain 79 holds the register front end's clk_reg flops and every other chain is on clk
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 79} {incr chain} {
@@ -65,9 +65,9 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # register front end crossings
-# every scan chain holds flops of one clock, so no shift path crosses between clk and clk_reg; the paths
-# that cross are the functional ones through the register handshake's two-flop synchronizers, which are
-# bounded to one shift period and have no hold check, as in the functional constraints
+# no scan chain mixes clk and clk_reg, so the only crossings are the register handshake's two-flop
+# synchronizers, which are bounded to one shift period and have no hold check, as in the functional
+# constraints
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to [get_clocks clk_reg]

@@ -52,7 +52,8 @@ runs carry the prefix ``tile:``.
        corners. The inside test accepts points within the crossing's error
        bound and each crossing depth is widened by it (specification,
        Crossing of an edge with a pixel side).
-     - tile run ``tile:directed``; exact-evaluation check in every bench run
+     - tile run ``tile:directed``, and the exact-evaluation check in every
+       bench run
    * - DR-5
      - A triangle whose only record is empty is never broadcast and never
        frees its slot, so setup stalls after 64; an empty last record leaves
@@ -68,33 +69,38 @@ runs carry the prefix ``tile:``.
        keeps its power-up value.
      - serious
      - The clock-gate wrapper ORs the reset into the enable.
-     - every top-bench run in the simulator, four-state from an unknown
-       start (run ``place-2``); the sign-off command's gate-level runs of the
-       tile from random starts (run ``tile-signoff-1``) and of the top, its
-       large clock gates split into copies that share the enable (run
-       ``top-route-2``)
+     - every top-bench run in the four-state simulator from an unknown
+       start (run ``place-2``), and the sign-off command's gate-level runs
+       from random starts of the tile (run ``tile-signoff-1``) and of the
+       top with its large clock gates split into copies that share the
+       enable (run ``top-route-2``)
    * - DR-7
      - A vertex at depth 1.0 on a pixel side widens zmax to 1 + d, which
        wraps to 0; depth 0 wraps zmin to all ones.
      - serious
      - The unorm conversion saturates (specification, Reduction and
        conversion).
-     - tile run ``tile:directed``; top run ``directed``
+     - tile run ``tile:directed`` and top run ``directed``
    * - DR-8
      - If the tile synthesizes 15% over its estimate, the size rule picks
        N = 3, which gives 2,000 partial pixels per 1,000 cycles against the
        goal of 2,660.
      - serious
-     - The rate follows N; the goal is restated if the first count sets
-       N other than 4.
-     - first synthesis count, in the run records
+     - The rate follows N, and the goal is restated if the first count sets
+       N other than 4. The trial synthesis set N = 2, and the goal became
+       1,320 partial pixels per 1,000 cycles at the RTL freeze.
+     - run ``trial-synthesis``, and top run ``workload`` (1,329 in run
+       ``top-route-2``)
    * - DR-9
      - 6,000 scan flops take 2,200 um², leaving 0.084 um² per other cell; the
        700 um strip summed to 716 um and was not 5:1.
      - serious
-     - Tile about 58 x 146 um, strip about 770 x 154 um, re-derived from the
-       first synthesis; the far tile's transport gets a register slice.
-     - first synthesis and placement, in the run records
+     - The outline is derived from the cell area after synthesis and scan
+       swap, which gives a tile of 85.752 x 190.080 um and a strip of
+       993.60 x 198.72 um (specification, Floorplan). Every tile's channel
+       gets a register slice.
+     - runs ``trial-synthesis``, ``place-2``, ``tile-signoff-1`` and
+       ``top-route-1``, and the outline item of the layout check
    * - DR-10
      - The last update before a flush stays in the merge register; the first
        update to that screen tile after the flush merges into the old bounds.
@@ -104,8 +110,10 @@ runs carry the prefix ``tile:``.
    * - DR-11
      - The cell ceilings allowed three times the estimate.
      - minor
-     - Planned cells of 48,000 and 40,000 set the size check's ceiling at
-       twice the estimates.
+     - The planned cells set the size check's ceiling at twice the
+       estimates. That gave 72,000 for the tile and 60,000 for the top at
+       first, and 110,250 and 114,000 once the trial synthesis corrected the
+       estimates.
      - sign-off size check
    * - DR-12
      - A registered depth_ready forces a bubble or a duplicate word.
@@ -128,10 +136,11 @@ runs carry the prefix ``tile:``.
        buffer of its own from the net above, where its clock with the pin's
        own load arrives nearest that of the register that reads it; the
        loop budget is about 380 ps.
-     - the routed top's sign-off slack (run ``top-route-2``): setup and hold
-       met in both modes at every corner, the SRAMs clocked 10 to 33 ps
-       after their readers; in run ``top-route-1``, with each SRAM on a
-       leaf alone, bank 0's read path missed by 95 ps after the tree
+     - the routed top's sign-off slack in run ``top-route-2``, with setup
+       and hold met in both modes at every corner and the SRAMs clocked 10
+       to 33 ps after their readers. In run ``top-route-1``, with each SRAM
+       on the leaf that matched its reader before the SRAM's load was added,
+       bank 0's SRAM was clocked about 150 ps after its reader.
    * - R2-1
      - A triangle with vertices (10.25, 10.25), (10.75, 10.25) and (10.25,
        10.75) lies inside one pixel; only its vertices give candidates, and

@@ -57,8 +57,7 @@ proc extract_to {spef} {
   read_spef -corner FF $spef
 }
 
-# A stage may hand a step to the layout tool's own commands. The hook folder is given by the make
-# include, and a stage runs its plain OpenROAD steps where no hook is given.
+# a hook from the make include, where one is given, replaces a stage's plain OpenROAD steps
 proc run_hook {name} {
   if {![info exists ::env(LAYOUT_HOOKS)]} {
     return 0
@@ -199,8 +198,8 @@ proc report_utilization {} {
     [expr {100.0 * $cells / $core}]]
 }
 
-# Repair on the routed layout. Only cells that are new or resized may move, and only the nets
-# whose pins changed are routed again.
+# repair on the routed layout, which moves only new or resized cells and routes again only the
+# nets whose pins changed
 proc eco_repair {stage} {
   set before [net_signatures]
   set masters [dict create]
@@ -222,7 +221,7 @@ proc eco_repair {stage} {
   count_route_violations $::report_dir/$stage.drc.rpt
 }
 
-# The functional constraints hold scan_en at 0. The flow leaves it free, with the tester's earliest
+# the functional constraints hold scan_en at 0. The flow frees it, with the tester's earliest
 # arrival and no latest one, so that its buffer tree is repaired for slew and shift paths for hold.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]

@@ -1,4 +1,4 @@
-# strip of the top level, shared by the tile's outline and the top's floorplan
+# strip of the top level
 set strip_aspect 5.0
 set strip_edge_margin 4.05
 set strip_west_margin 5.0

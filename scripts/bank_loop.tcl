@@ -19,7 +19,7 @@ if {$view ni {flat top}} {
   stop "VIEW $view is neither flat nor top"
 }
 
-# the loop is judged on routed parasitics only, so both SPEF files are required
+# the loop is judged on routed parasitics only, so the SPEF files are required
 set required {TOP_NETLIST TOP_SPEF CELL_LIBS SRAM_LIBS}
 if {$view eq "flat"} {
   lappend required TILE_NETLIST TILE_SPEF
@@ -134,8 +134,8 @@ if {[llength $banks] != 8} {
   stop "bank loop $view: [llength $banks] banks found under $bank_pattern, 8 expected"
 }
 
-# starts: read data of the SRAM, the merge stage, the forward select and the merge register;
-# the loop closes at the merge register's zmin and zmax
+# loop starts (SRAM read data, merge stage, forward select and merge register) and its ends at
+# the merge register's zmin and zmax
 set loop_ends {}
 set loop_starts {}
 foreach bank $banks {

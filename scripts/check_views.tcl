@@ -240,7 +240,7 @@ if {$linked} {
   }
 }
 
-# the port a timing arc of each port must relate to
+# the clock that the timing arcs of each port must relate to
 proc port_clock {port} {
   if {$::level eq "dbg_top" && [regexp {^(reg_|rst_reg_n$|scan_(in|out)\[79\]$)} $port]} {
     return clk_reg

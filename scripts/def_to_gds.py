@@ -28,7 +28,7 @@ for path in [def_path] + lef_paths + gds_paths:
     if not os.path.isfile(path):
         fail("no file " + path)
 
-# kit gds layers
+# kit GDS layers
 metal = {"M1": 19, "M2": 20, "Pad": 96}
 metal.update({"M%d" % level: 10 * level for level in range(3, 10)})
 cuts = {"V0": 18, "V1": 21}
@@ -45,7 +45,7 @@ for name, number in sorted(metal.items()) + sorted(cuts.items()):
     lines.append("%s.FILL : %d/%d" % (name, number, drawn))
 lines.append("OUTLINE : %d/%d" % die_area)
 
-# def reader
+# DEF reader
 config = pya.LEFDEFReaderConfiguration()
 config.lef_files = lef_paths
 config.read_lef_with_def = False
@@ -94,13 +94,13 @@ unmapped = [layout.get_info(index).name for index in layout.layer_indexes() if l
 if unmapped:
     fail("the DEF has shapes on layers with no GDS number: " + " ".join(sorted(unmapped)))
 
-# masters that the gds files must fill
+# masters that the GDS files must fill
 masters = {cell.name: cell for cell in layout.each_cell() if cell.is_ghost_cell()}
 uses = collections.Counter()
 for instance in top.each_inst():
     uses[instance.cell.name] += instance.size()
 
-# gds sources, by their top cells
+# GDS sources, by their top cells
 sources = {}
 for path in gds_paths:
     library = pya.Layout()
@@ -190,7 +190,7 @@ def count(layer):
     return total
 
 
-# cuts that the def places
+# cuts that the DEF places
 def lef_vias(path):
     vias, name, layer = {}, None, None
     with open(path) as lef:

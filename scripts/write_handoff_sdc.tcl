@@ -76,10 +76,9 @@ if {![dict size $pins]} {
   exit 1
 }
 
-# The hand-off file takes the slow session's constraints with each budget counted from the clock
-# at its port. A -max budget adds the slow corner's late insertion delay and a -min budget the fast
-# corner's early one, as the timer reads a reference pin, so that setup at SS and hold at FF come
-# out as sign-off reads them.
+# the hand-off file counts each budget of the slow session's constraints from the clock at its
+# port. A -max budget adds the slow corner's late insertion delay and a -min budget the fast
+# corner's early one, so that setup at SS and hold at FF come out as sign-off reads them.
 if {$corner ne "FF"} {
   exit 0
 }

@@ -10,8 +10,8 @@ set_flow_dont_use
 run_hook repair_settings
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# The platform estimates clock wires at about 51 ohm/um, while the tree's trunks run on M5 at about
-# 19. Estimate them on M5, or the tree is built for wires three times as resistive as it gets.
+# clock wires are estimated on M5, where the trunks run at about 19 ohm/um, because the platform's
+# 51 ohm/um would build the tree for wires nearly three times as resistive
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -23,8 +23,8 @@ if {![run_hook clock_tree]} {
 }
 set_propagated_clock [all_clocks]
 
-# Port budgets count from the mean register arrival once the tree stands, so the constraints are
-# read again with the flag set. Their delays then carry a reference pin.
+# constraints read again with the tree built, so that port budgets count from the mean register
+# arrival
 set ::clock_tree_built 1
 read_sdc constraints/dbg_tile.func.sdc
 free_scan_enable

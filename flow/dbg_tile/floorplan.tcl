@@ -21,8 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set tile_area [expr {$cell_area * $growth / $target_utilization}]
 
-# The tile spans the strip's core height, and the strip is 5:1. With eight tiles of area A and
-# height H, aspect * (H + 2 * edge) = 2 * west + 8 * A / H + 8 * channel + center gives H.
+# tile height H that makes the strip 5:1 with eight tiles of area A,
+# from aspect * (H + 2 * edge) = 2 * west + 8 * A / H + 8 * channel + center
 set linear [expr {2 * $strip_aspect * $strip_edge_margin - 2 * $strip_west_margin - 8 * $strip_channel - $strip_center_width}]
 set exact [expr {(-$linear + sqrt($linear * $linear + 32 * $strip_aspect * $tile_area)) / (2 * $strip_aspect)}]
 set height [expr {ceil($exact / $row_height / 2) * 2 * $row_height}]

@@ -9,8 +9,8 @@ read_db $build_dir/6_final.odb
 set_wire_values
 set ::clock_tree_built 1
 
-# The views are timed from the functional constraints less their driving cells, which a timing
-# model can count into every arc. A later set_drive does not clear a driving cell.
+# the views are timed without the constraints' driving cells, which a timing model would count
+# into every arc. They are filtered out here because a later set_drive does not clear them.
 set sdc $build_dir/abstract_$corner.sdc
 set in [open constraints/dbg_top.func.sdc]
 set out [open $sdc w]

@@ -12,10 +12,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# The tree builder would put the SRAMs on a tree of their own with the tiles, clocked apart from
-# the registers that read them. Their clock pins leave the clock before the tree is built. After
-# it, each joins its own clock's tree near its pin, where it is clocked closest to the register that
-# takes its read data (hang_macro_clock).
+# the tree builder would put the SRAMs on a tree of their own with the tiles, clocked apart from
+# the registers that read them, so their clock pins leave the clock here and join the built tree
+# near the pin (hang_macro_clock)
 set block [ord::get_db_block]
 set ram_readers [dict create]
 set ram_clock_registers [dict create]
@@ -40,13 +39,13 @@ foreach inst [$block getInsts] {
   [$inst findITerm clk] disconnect
 }
 
-# clock gates over more than 128 registers split into copies over 64 at most (split_clock_gates)
+# large clock gates split
 split_clock_gates 128 64
 detailed_placement
 estimate_parasitics -placement
 
-# one tree a clock from its port, skew bounded so that port registers stay near the mean arrival;
-# the tiles' clock pins count with the insertion delay of their views
+# one tree a clock from its port, skew bounded so that port registers stay near the mean arrival,
+# and the tiles' clock pins counted at their views' insertion delay
 set tree_args {-root_buf BUFx24_ASAP7_75t_L
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 30}
 if {![run_hook clock_tree]} {

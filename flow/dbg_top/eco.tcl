@@ -15,8 +15,7 @@ set_propagated_clock [all_clocks]
 read_spef -corner SS $build_dir/5_route.spef
 read_spef -corner FF $build_dir/5_route.spef
 
-# repair of the last misses on the routed layout: new and resized cells move, and only the nets
-# whose pins changed are routed again
+# repair on the routed layout
 if {![run_hook eco]} {
   eco_repair 5_eco
 }

@@ -18,8 +18,8 @@ set block [ord::get_db_block]
 set tile_master [$db findMaster dbg_tile]
 set tile_width [expr {[$tile_master getWidth] / 1000.0}]
 set tile_height [expr {[$tile_master getHeight] / 1000.0}]
-# The core's edges lie on rows that are also M4 tracks (every 2.16 um), so that the tiles' and
-# SRAMs' pins at the core's edges fall on tracks without moving the macros.
+# the core's edges lie on rows that are also M4 tracks (every 2.16 um), so that the pins of the
+# tiles and SRAMs at the core's edges fall on tracks without moving the macros
 set edge_margin [expr {ceil($strip_edge_margin / 2.16 - 1e-6) * 2.16}]
 set die_height [expr {$tile_height + 2 * $edge_margin}]
 set die_width [snap [expr {$strip_aspect * $die_height}] $site_width]
@@ -113,7 +113,7 @@ set_io_pin_constraint -pin_names [get_ports $east_scan] \
   -region bottom:[expr {2 * $third + 2.0}]-[expr {$die_width - $strip_west_margin}]
 place_pins -hor_layers M4 -ver_layers M5
 
-# rows: cut under the macros, taps in every remaining piece
+# rows cut under the macros, with taps in every piece
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $ram_halo -halo_width_y $ram_halo
 source flow/dbg_top/taps.tcl

@@ -3,15 +3,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# center and channels: rails, M5 straps, M6 and M7 straps up to the M8 and M9 mesh. In the drop
-# analysis of the first routed top, each SRAM's and each tile's current entered along a row through
-# its middle and ran along the macro's M4 or M5 pins to the nearest M6 strap; with M6 every 10.8 um
-# and M7 every 21.6 um the drop was 3.6%. The same layout with its grid redrawn and only the macros'
-# currents drew 2.4% with M6 every 5.4 um, and 1.6% with M7 every 10.8 um as well.
+# center and channels: rails, M5 straps, M6 and M7 straps up to the M8 and M9 mesh
 define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# M6 every 5.4 um and M7 every 10.8 um, because each macro's current enters along a row through
+# its middle and runs along the macro's M4 or M5 pins to the nearest M6 strap. At twice these
+# pitches the drop was 3.6% (run top-route-1), and at these 1.58% (run top-route-2).
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 30.0 -offset 6.0

@@ -14,7 +14,7 @@ set fast_macro_libs [list \
   build/dbg_tile/dbg_tile_FF.lib]
 set ram_masters {fakeram7_64x256 fakeram_256x64}
 
-# strip, 5:1, with the tiles spanning the core's height
+# strip, SRAM halo and placement density
 set aspect 5.0
 set edge_margin 4.05
 set west_margin 5.0
@@ -85,12 +85,10 @@ proc first_register_reading {macro} {
   return $best
 }
 
-# A macro's clock pin, hung on the tree near the pin. The candidates are the leaves that drive the
-# registers nearest the pin on the macro's own clock, taken directly, and the nets that drive those
-# leaves' buffers, taken through a buffer of the pin's own beside it. Each is tried in turn against
-# placement parasitics, and the one on which the pin's clock arrives closest to that of the register
-# that takes the macro's read data is kept. On a leaf alone, the pin's load and wire clocked the
-# SRAMs 25 to 90 ps after their readers.
+# a macro's clock pin is tried on each leaf that drives the registers nearest the pin, and through
+# a buffer of its own from each net above those leaves, and is kept where its clock arrives closest
+# to its reader's. On a leaf alone, the pin's load and wire clocked the SRAMs 25 to 90 ps after
+# their readers (first try of run top-route-2).
 proc hang_macro_clock {macro registers reader buffer_name} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -170,11 +168,10 @@ proc hang_macro_clock {macro registers reader buffer_name} {
   puts [format "cts: %s %s at %.1f ps, its reader %s at %.1f ps" $macro $way $best_arrival $reader $target]
 }
 
-# The functional constraints with what the top's repairs need beyond them. scan_en is left free, as
-# at the tile, and bounded as shift bounds it: 5 ns less the tester's 1.5 ns and some margin. Left
-# unbounded, placement's buffering strung it along the strip through 57 buffers, 3.4 ns. The tiles'
-# clock pins get 12 ps more hold margin, since flat timing of the routed levels read hold at tile
-# inputs some 14 ps worse than the tile's views gave the top.
+# scan_en is left free as at the tile, and bounded to the 5 ns shift period less the tester's
+# 1.5 ns and a margin, because placement strung it unbounded through 57 buffers and 3.4 ns (run
+# top-route-1). The tiles' clock pins get 12 ps more hold margin, because flat timing of the routed
+# levels read hold at tile inputs 14 ps worse than the tile's views (run top-route-1).
 proc flow_constraints {} {
   free_scan_enable
   set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
@@ -182,8 +179,8 @@ proc flow_constraints {} {
   set_clock_uncertainty -hold 20 [get_pins u_tile*/clk]
 }
 
-# test_mode is held in both modes, so repairs leave its net alone: free it while ports are buffered
-# and limits repaired, so that its wire to the eight tiles gets buffers
+# test_mode is held in both modes, so repairs would leave its net alone. It is freed while ports
+# are buffered and limits repaired, so that its wire to the eight tiles gets buffers.
 proc free_test_mode {} {
   unset_case_analysis [get_ports test_mode]
 }
@@ -202,11 +199,9 @@ proc keep_test_gates {} {
   set_dont_touch $gates
 }
 
-# A clock gate over many registers gets a deep tree of its own, so that its clock pin is reached
-# well before its registers and its enable has that much less time: the setup skid's gates over
-# 512 registers were reached 196 ps early, and their enables from rast_setup_valid missed the
-# gating check. Each gate over more than $limit registers is split by location into copies over
-# at most $size registers each, which share its enable, test enable and clock.
+# a clock gate over many registers gets a deep tree of its own, so its clock pin is reached well
+# before its registers and its enable loses that time. Each gate over more than $limit registers
+# is split by location into copies over at most $size, which share its enable, test enable and clock.
 proc split_clock_gates {limit size} {
   set block [ord::get_db_block]
   set gates {}

@@ -1,5 +1,5 @@
-# Row pieces in the channels and beside the SRAMs can be left without a tap, so every stretch
-# of a row longer than the tap reach gets one here.
+# tapcell can leave row pieces in the channels and beside the SRAMs without a tap, so every
+# stretch of a row longer than the tap reach gets one here
 set tap_reach 20.0
 set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster $tap_cell]

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Feeds the routed-layout checks of scripts/check_layout.tcl a broken copy of the tile's final DEF
-# and router report; each case must fail. Run from the project's root after make tile-final.
 set -u
 OPENROAD=${OPENROAD:-openroad}
 work=build/check_layout_tests

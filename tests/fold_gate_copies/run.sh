@@ -1,7 +1,4 @@
 #!/bin/bash
-# Feeds scripts/fold_gate_copies.py a small netlist with one clock gate and a copy of it: a copy
-# whose enable is the same function through other cells must fold, and copies whose enable, test
-# enable or clock differ must fail.
 set -uo pipefail
 libs="$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
   $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \

@@ -78,7 +78,7 @@ PY
         $STA -no_init -exit -threads 4 scripts/flat_timing.tcl
       ;;
     skew)
-      # one tile register clocked through twelve more buffers, with the placed top's missing tree listed as pending
+      # one tile register clocked through twelve more buffers, with the top and boundary rows pending so that the tile's own spread must fail
       $PYTHON - $TILE_NETLIST $OUT/tile_late_clock.v <<'PY'
 import re
 import sys
