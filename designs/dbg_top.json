@@ -80,6 +80,7 @@
       "+test=flush",
       "+test=registers",
       "+test=resets",
+      "+test=reset_writes",
       "+test=directed"
     ]
   },

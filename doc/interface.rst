@@ -172,7 +172,9 @@ The host then drops ``reg_req``, and the next access starts after ``reg_ack``
 has fallen. The port accepts accesses whenever both domains are out of
 reset, during initialization too. Addresses are byte addresses of 32-bit
 registers; the two low bits are ignored. An address that holds no register
-reads 0 and ignores writes, and is acknowledged like any other.
+reads 0 and ignores writes, and is acknowledged like any other. A write also
+returns data on ``reg_rdata``: the register's value from before the write, as
+a read in the same cycle would give it.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +233,17 @@ reads 0 and ignores writes, and is acknowledged like any other.
      - transfers on the depth port
 
 Counters are 32 bits and wrap. ``idle`` is 1 when no record, pixel, lane,
-update or eviction is held anywhere in the design. ``initialized`` is 0 from
-reset until every bank has invalidated its entries.
+update, eviction or bank walk is held anywhere in the design. ``initialized``
+is 0 from reset until every bank has invalidated its entries. The
+initialization walk counts as held work, so ``idle`` reads 0 whenever
+``initialized`` reads 0, and both read 1 from the same cycle on.
+
+``flush_done`` is set when every bank has finished the walk of a flush, and
+stays set until a write with bit 2 set clears it. A set and a
+clearing write in the same cycle leave it set. An access in the cycle of the
+set returns the value from before it, so a write of 1 in that cycle returns
+``flush_done`` = 0 and leaves it 1, while a write one cycle later returns 1
+and leaves it 0.
 
 Where requests meet
 -------------------
@@ -262,17 +273,27 @@ Where requests meet
    * - a register read of a counter and the event it counts
      - the order is free; a read returns the count before or after that event
    * - ``STATUS.flush_done`` set and cleared in one cycle
-     - the set wins
+     - the set wins; the clearing write returns 0
    * - a setup packet and a coverage record in one cycle
      - both are taken; a pixel record whose triangle's packet is still in the
        setup skid buffer waits for it
    * - reset of ``clk`` during a register access
      - an access not yet performed, or whose acknowledge the reset cleared
        before ``clk_reg`` saw it, is performed after the core leaves reset;
-       one already acknowledged completes with its data from before the reset
+       one already acknowledged completes with its data from before the reset.
+       A write therefore lands exactly when ``reg_ack`` rises after ``rst_n``
+       has risen; a write acknowledged earlier was performed before the reset
+       and is cleared by it
    * - reset of ``clk_reg`` during a register access
      - ``reg_ack`` falls on the third ``clk_reg`` edge of the reset; a request
-       that reached the core before the reset is still performed
+       that reached the core before the reset is still performed. A write
+       either lands or is dropped; one that ``reg_ack`` answered has landed,
+       and a write that lands with the reset at some point lands with any
+       later reset
+   * - both resets, asserted together, during a register access
+     - the access is dropped: a write performed before the core reset is
+       cleared by it, and none is performed after it, so the registers read
+       their reset values
 
 Tile ports
 ----------

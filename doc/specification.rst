@@ -628,8 +628,11 @@ already seen is completed with the data read before the reset, which can
 happen while ``rst_n`` is still low. A reset of ``clk_reg`` alone clears the
 ``clk_reg`` half and drops ``reg_ack`` on the third ``clk_reg`` edge after
 ``rst_reg_n`` falls; an access whose request reached the core before that
-reset is still performed. The access word is taken at the ``clk_reg`` edge
-that first samples ``reg_req`` high.
+reset is still performed. Both resets asserted together drop an access in
+flight: the core reset clears a write that was performed before it, and the
+front-end reset removes the request, so nothing is performed after it. The
+access word is taken at the ``clk_reg`` edge that first samples ``reg_req``
+high.
 
 Minimum reset lengths: ``rst_n`` low for 16 ``clk`` cycles and 4 ``clk_reg``
 cycles; ``rst_reg_n`` low for 4 ``clk_reg`` cycles and 16 ``clk`` cycles.

@@ -56,14 +56,25 @@ final flush, and watches the register port's four-phase protocol.
      - random traffic with back-pressure on the setup, coverage and depth
        ports, empty records, flushes, counter reads, enable off and on
    * - ``flush``
-     - flush in mid-stream, at the end and of an empty cache; ``flush_done``
+     - flush in mid-stream, at the end and of an empty cache; ``flush_done``;
+       a write of 1 to ``flush_done`` moved cycle by cycle across the end of a
+       flush, where exactly one of the value the write returns and the value it
+       leaves must be set
    * - ``registers``
-     - reset values, access types, unmapped addresses, a status read during
-       initialization, counters, invalidate ordering
+     - reset values, access types, unmapped addresses, ``STATUS`` read
+       through the initialization walk (``idle`` and ``initialized`` both 0),
+       counters, invalidate ordering
    * - ``resets``
      - each reset alone and both together, at the minimum length, in
        mid-traffic and in each cycle of a register handshake, with an access
        in the first cycle after each; both resets with ``test_mode`` high
+   * - ``reset_writes``
+     - a write to ``CONTROL`` in flight when ``rst_n``, ``rst_reg_n`` or both
+       are asserted, swept in clk cycles over the whole handshake; the value
+       read afterwards must match the model (for ``rst_n``, landed exactly
+       when ``reg_ack`` rose after ``rst_n`` rose; for both, never landed) or,
+       for ``rst_reg_n``, land whenever ``reg_ack`` answered and whenever an
+       earlier reset let it land
    * - ``directed``
      - the review's cases and the bank's model-checking counterexamples:
        empty records, pixel-less triangles, flush inside a triangle,
@@ -72,30 +83,24 @@ final flush, and watches the register port's four-phase protocol.
        saturation, lanes retiring under bank conflicts; the steepest planes
        of both signs; runs of pixel-less triangles timed against the
        broadcast rate (more than 3.5 cycles a group fails); a lane-order
-       sweep in which every lane is the slow one at spacings 1 to 7
+       sweep in which every lane is the slow one at spacings 1 to 7; each
+       tile in turn held back behind the others while entries are reused
 
 Known gaps
 ----------
 
 These are not checked by any bench yet:
 
-* ``STATUS.flush_done`` set and cleared in the same cycle.
-* The outcome of a register write in flight across a reset; only its
-  completion is checked, since the specification allows either outcome.
-* ``STATUS.idle`` during initialization, whose value is not specified.
-* Three mutants of the top survive (run record ``mutants-2``): a
-  corner-order select of tile 0's bounds reduction, a lost reset of tile 7's
-  ``first_valid``, and tile 6's release slice stuck at 1. The first two are
-  believed unobservable at the ports (the near corner's depth is always
-  covered by an edge crossing's bounds, and the flop follows a reset input
-  within one cycle of the 16-cycle minimum reset); neither is proved. The
-  third needs tile 6 to lag the others by more than the 11 to 12 cycles from
-  release to re-broadcast, and the dealing keeps the tiles' partial-pixel
-  counts within one of each other; 15 seeds of six stream shapes did not
-  reach it. The sign-off run of ``top-route-2``, after the RTL's one change
-  since freeze, drew the same mutants: the same three survive, and of the
-  control draw the same one (91, a reset value of bank 4's ``write_valid``).
-* Four mutants of the tile survive (run record ``mutants-1``).
+* Four mutants of the top survive (run record ``mutants-4``). Three are shown
+  there to change no port: a corner-order select of tile 0's bounds reduction
+  (argued from the crossing rule, not proved by a tool), a lost reset of tile
+  7's ``first_valid`` and bank 4's ``write_valid`` reset to 1 (both covered by
+  the reset, cycle by cycle). Tile 6's release slice stuck at 1 needs tile 6
+  to lag the others by more than the time to re-broadcast an entry, which no
+  stream has reached; it is believed unobservable, not proved.
+* The ``flush_done`` sweep and the write-over-reset sweeps run at one phase
+  relation of ``clk`` and ``clk_reg``, that of the bench's clocks.
+* One tile mutant survives (run record ``mutants-3``).
 
 Coverage
 --------

@@ -103,6 +103,10 @@ package dbg_top_model_pkg;
     int unsigned flushes;
     int unsigned invalidates;
 
+    // register state
+    logic control_enable;
+    logic flush_done;
+
     function new();
       reset();
     endfunction
@@ -126,6 +130,8 @@ package dbg_top_model_pkg;
       closed_triangles = 0;
       flushes = 0;
       invalidates = 0;
+      control_enable = 1'b1;
+      flush_done = 1'b0;
     endfunction
 
     // inputs, in the order the ports accept them
@@ -299,6 +305,48 @@ package dbg_top_model_pkg;
           if (entry_valid(entries[b][i]))
             total++;
       return total;
+    endfunction
+
+    // registers
+
+    // One cycle of STATUS.flush_done. A flush that completes in the cycle of a write of 1 to bit 2 wins,
+    // and an access in that cycle returns the value from before the set.
+    function logic flush_done_cycle(bit set, bit clear, output logic returned);
+      returned = flush_done;
+      flush_done = set || (flush_done && !clear);
+      return flush_done;
+    endfunction
+
+    // a write, in the order the register file performs it
+    function void write_register(logic [15:0] address, logic [31:0] data);
+      case ({address[15:2], 2'b00})
+        16'h0004: control_enable = data[0];
+        16'h0008: if (data[2]) flush_done = 1'b0;
+        default: ;
+      endcase
+    endfunction
+
+    function logic [31:0] control_value();
+      return {31'd0, control_enable};
+    endfunction
+
+    // A write that meets a reset of the core, applied after the model's own reset. It lands only when
+    // the core performs it after leaving reset, which the host sees as reg_ack rising after rst_n has
+    // risen; one performed earlier is cleared by the reset.
+    function void write_over_core_reset(logic [15:0] address, logic [31:0] data, bit acknowledged_after_reset);
+      if (acknowledged_after_reset)
+        write_register(address, data);
+    endfunction
+
+    // STATUS rules that hold in every read: reserved bits read 0, and idle reads 0 until initialized
+    // reads 1, because the initialization walk is held work
+    function bit status_legal(logic [31:0] status, output string message);
+      message = "";
+      if (status[31:4] != '0)
+        message = $sformatf("STATUS 0x%08h has reserved bits set", status);
+      else if (status[0] && !status[1])
+        message = $sformatf("STATUS 0x%08h reads idle before initialized", status);
+      return message == "";
     endfunction
 
     // value of a counter register, 0 for other addresses

@@ -13,6 +13,12 @@ module dbg_top_tb;
   localparam int RESULT_TO_WRITE_LIMIT = 9;
 
   localparam int WATCHDOG_CYCLES = 80000;
+
+  // flush_done sweep: the write is raised SWEEP_WRITE_WAIT clk_reg cycles after the start, and the flush
+  // is sent SWEEP_FIRST to SWEEP_LAST clk cycles after it, so that its end crosses the write
+  localparam int SWEEP_WRITE_WAIT = 40;
+  localparam int SWEEP_FIRST = 38;
+  localparam int SWEEP_LAST = 62;
   localparam real REG_PERIOD_NS = 10.0;
   localparam int INIT_CYCLES = BANK_ENTRIES;
 
@@ -225,6 +231,54 @@ module dbg_top_tb;
       end
     endfunction
 
+    function record_t mixed_record(int tx, int ty, int partials, int fulls);
+      record_t r = '0;
+      r.x = TILE_COORD_BITS'(tx);
+      r.y = TILE_COORD_BITS'(ty);
+      for (int k = 0; k < partials; k++)
+        r.partial[k] = 1'b1;
+      for (int k = 0; k < fulls; k++)
+        r.full[63 - k] = 1'b1;
+      return r;
+    endfunction
+
+    // Triangles that hold one tile back while the others run ahead, from the dealing pointers p and f. A
+    // triangle gives every tile a partial pixel; or one full pixel; or the slow tile a full pixel and then
+    // a token where the others get their full pixels; or the slow tile two partial pixels and the last
+    // pixel alone, so that the others take their tokens at once.
+    function void lagging_tile(int slow, int count, int p, int f);
+      triangle_t t = cover_triangle(0.35, 0.6, 0.5);
+      for (int n = 0; n < count; n++) begin
+        record_t list[$];
+        int tx = 24 + n % 8;
+        int ty = 40 + (n / 8) % 4;
+        int kind = $urandom_range(7, 0);
+        if (kind == 0) begin
+          list.push_back(mixed_record(tx, ty, 8, 0));
+        end else if (kind >= 5) begin
+          list.push_back(mixed_record(tx, ty, 0, 1));
+          f = (f + 1) % 8;
+        end else if (kind <= 2) begin
+          if (f != slow)
+            list.push_back(mixed_record(tx, ty, 0, (slow - f + 8) % 8));
+          list.push_back(mixed_record(tx, ty, 0, 1));
+          list.push_back(mixed_record(tx, ty, 0, 7));
+          f = slow;
+        end else begin
+          if (p != slow)
+            list.push_back(mixed_record(tx, ty, (slow - p + 8) % 8, 0));
+          list.push_back(mixed_record(tx, ty, 9, 0));
+          p = (slow + 1) % 8;
+          if (f != slow)
+            list.push_back(mixed_record(tx, ty, 0, (slow - f + 8) % 8));
+          list.push_back(mixed_record(tx, ty, 0, 1));
+          f = (slow + 1) % 8;
+        end
+        list[list.size() - 1].last = 1;
+        void'(add_custom(t, list));
+      end
+    endfunction
+
     function int pending();
       return setups.size() + records.size();
     endfunction
@@ -353,6 +407,7 @@ module dbg_top_tb;
   // register host
   int reg_reset_edges = 0;
   int request_cycle = 0;
+  int ack_cycle = 0;
   bit reg_ack_last = 0;
   logic [31:0] reg_rdata_last = '0;
 
@@ -599,7 +654,13 @@ module dbg_top_tb;
     end while (reg_ack !== 1'b1 && waited < 200);
     if (reg_ack !== 1'b1)
       fail($sformatf("no reg_ack for the access to 0x%04h", address));
+    ack_cycle = cycle;
     result = reg_rdata;
+    if (!write && address[15:2] == ADDR_STATUS[15:2]) begin
+      string message;
+      if (!model.status_legal(result, message))
+        fail(message);
+    end
     reg_req = 1'b0;
     waited = 0;
     do begin
@@ -949,14 +1010,76 @@ module dbg_top_tb;
     reg_write(ADDR_STATUS, 32'h4);
     final_flush("flush of an empty cache");
     wait_status(32'h4, 32'h4, 20, "flush_done after an empty flush");
+    flush_done_sweep();
     check_counters("flush");
+  endtask
+
+  // A write of 1 to flush_done moved in clk cycles across the end of a flush of the empty cache. The write
+  // returns STATUS from before it, so in every trial exactly one of that value and the value after the
+  // write has flush_done set. A set in the cycle of the write returns 0 and leaves 1.
+  task automatic flush_done_sweep();
+    int set_first = 0;
+    int set_later = 0;
+    logic ignored;
+    reg_write(ADDR_STATUS, 32'h4);
+    model.write_register(ADDR_STATUS, 32'h4);
+    for (int delay = SWEEP_FIRST; delay <= SWEEP_LAST; delay++) begin
+      logic [31:0] returned;
+      logic [31:0] after;
+      @(negedge clk_reg);
+      fork
+        begin
+          wait_cycles(delay);
+          stream.add_flush();
+        end
+        begin
+          repeat (SWEEP_WRITE_WAIT) @(negedge clk_reg);
+          reg_access(1, ADDR_STATUS, 32'h4, returned);
+        end
+      join
+      drain(2000, "flush in the flush_done sweep");
+      wait_cycles(400);
+      reg_read(ADDR_STATUS, after);
+      if (returned[2] === 1'b1) begin
+        void'(model.flush_done_cycle(1'b1, 1'b0, ignored));
+        void'(model.flush_done_cycle(1'b0, 1'b1, ignored));
+        set_first++;
+        if (set_later != 0)
+          fail($sformatf("flush_done sweep: a flush sent %0d cycles later completes before the write", delay));
+      end else begin
+        void'(model.flush_done_cycle(1'b1, 1'b1, ignored));
+        set_later++;
+      end
+      if ($isunknown(returned[2]) || after[2] !== model.flush_done)
+        fail($sformatf("flush_done sweep at %0d cycles: the write returns %0b and leaves %0b", delay,
+                       returned[2], after[2]));
+      reg_write(ADDR_STATUS, 32'h4);
+      model.write_register(ADDR_STATUS, 32'h4);
+    end
+    $display("flush_done sweep: %0d trials with the set before the write, %0d with it or after", set_first,
+             set_later);
+    if (set_first == 0 || set_later == 0)
+      fail("the flush_done sweep does not cross the write");
   endtask
 
   task automatic run_registers();
     logic [31:0] result;
 
-    // reset values, with the first STATUS read inside the initialization walk
-    expect_reg(ADDR_STATUS, 32'hfffffffe, 32'h0, "STATUS during initialization");
+    // STATUS through the initialization walk, where idle reads 0 with initialized
+    begin
+      int walk_reads = 0;
+      do begin
+        reg_read(ADDR_STATUS, result);
+        if (result[1] === 1'b0) begin
+          walk_reads++;
+          if (result !== 32'h0)
+            fail($sformatf("STATUS reads 0x%08h during initialization", result));
+        end
+      end while (result[1] !== 1'b1 && walk_reads < 40);
+      if (walk_reads == 0)
+        fail("no STATUS read fell inside the initialization walk");
+      $display("registers: %0d STATUS reads inside the initialization walk", walk_reads);
+    end
     expect_reg(ADDR_ID, '1, ID_VALUE, "ID");
     expect_reg(ADDR_CONTROL, '1, 32'h1, "CONTROL reset value");
     expect_reg(ADDR_TRIANGLES, '1, 0, "TRIANGLES reset value");
@@ -1147,6 +1270,119 @@ module dbg_top_tb;
     traffic_on = 1;
     final_flush("after resets in test_mode");
     check_counters("after resets in test_mode");
+  endtask
+
+  // A write of CONTROL.enable = 0 in flight when a reset starts, swept over the crossing in clk cycles
+  // from the rise of reg_req. Each trial reads CONTROL after the reset and compares it with the model.
+  task automatic run_reset_writes();
+    int length = reset_cycles();
+    int landed = 0;
+    int lost = 0;
+    int acknowledged_count = 0;
+    logic [31:0] result;
+
+    // core reset: the write lands exactly when reg_ack rises after rst_n has risen
+    for (int offset = 0; offset <= 60; offset += 2) begin
+      int reset_end = 0;
+      bit after_reset;
+      fork
+        reg_access(1, ADDR_CONTROL, 32'h0, result);
+        begin
+          @(posedge reg_req);
+          wait_cycles(offset);
+          core_reset(length);
+          reset_end = cycle;
+        end
+      join
+      after_reset = ack_cycle > reset_end;
+      model.write_over_core_reset(ADDR_CONTROL, 32'h0, after_reset);
+      expect_reg(ADDR_CONTROL, '1, model.control_value(), $sformatf("write over rst_n at %0d cycles", offset));
+      if (after_reset)
+        landed++;
+      else
+        lost++;
+      reg_write(ADDR_CONTROL, 32'h1);
+      model.write_register(ADDR_CONTROL, 32'h1);
+      wait_initialized();
+    end
+    $display("writes over rst_n: %0d landed after the reset, %0d performed before it and cleared", landed,
+             lost);
+    if (landed == 0 || lost == 0)
+      fail("the rst_n sweep does not cross the write");
+
+    // Register port reset: either outcome, but a write that reg_ack answered has landed, and one that
+    // landed at some point of the sweep also lands when the reset comes later. The later offsets meet the
+    // handshake after reg_ack, where the host has dropped reg_req.
+    landed = 0;
+    lost = 0;
+    for (int offset = 0; offset <= 90; offset += 2) begin
+      bit acknowledged = 0;
+      @(negedge clk_reg);
+      reg_we = 1'b1;
+      reg_addr = ADDR_CONTROL;
+      reg_wdata = 32'h0;
+      reg_req = 1'b1;
+      repeat (offset) begin
+        @(negedge clk);
+        if (reg_ack === 1'b1) begin
+          acknowledged = 1;
+          reg_req = 1'b0;
+        end
+      end
+      rst_reg_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (4) @(negedge clk_reg);
+      wait_cycles(16);
+      @(negedge clk_reg);
+      rst_reg_n = 1'b1;
+      reg_read(ADDR_CONTROL, result);
+      if (acknowledged)
+        acknowledged_count++;
+      if (result === 32'h0) begin
+        landed++;
+      end else if (result === 32'h1) begin
+        lost++;
+        if (acknowledged)
+          fail($sformatf("write over rst_reg_n at %0d cycles was acknowledged and did not land", offset));
+        if (landed != 0)
+          fail($sformatf("write over rst_reg_n at %0d cycles is lost where an earlier reset let it land", offset));
+      end else begin
+        fail($sformatf("write over rst_reg_n at %0d cycles leaves CONTROL 0x%08h", offset, result));
+      end
+      reg_write(ADDR_CONTROL, 32'h1);
+    end
+    $display("writes over rst_reg_n: %0d landed, %0d lost, %0d of them acknowledged before the reset", landed,
+             lost, acknowledged_count);
+    if (landed == 0 || lost == 0)
+      fail("the rst_reg_n sweep does not cross the write");
+
+    // both resets: a write performed before the core reset is cleared, and none is left to perform after it
+    for (int offset = 0; offset <= 60; offset += 3) begin
+      @(negedge clk_reg);
+      reg_we = 1'b1;
+      reg_addr = ADDR_CONTROL;
+      reg_wdata = 32'h0;
+      reg_req = 1'b1;
+      wait_cycles(offset);
+      fork
+        core_reset(length);
+        begin
+          rst_reg_n = 1'b0;
+          reg_req = 1'b0;
+          wait_cycles(length);
+          rst_reg_n = 1'b1;
+        end
+      join
+      model.write_over_core_reset(ADDR_CONTROL, 32'h0, 1'b0);
+      expect_reg(ADDR_CONTROL, '1, model.control_value(), $sformatf("write over both resets at %0d cycles", offset));
+      wait_initialized();
+    end
+
+    // traffic after the last reset, so that the run ends with checked evictions
+    stream.random_triangles(60, 40, 5, 2);
+    traffic_on = 1;
+    final_flush("after the reset writes");
+    check_counters("after the reset writes");
   endtask
 
   task automatic run_directed();
@@ -1415,6 +1651,13 @@ module dbg_top_tb;
       drain(20000, "lane order");
     end
 
+    // one tile held back at a time, so that its entries are reused while it lags
+    for (int slow = 0; slow < TILES; slow++) begin
+      drain(20000, "before a lagging tile");
+      stream.lagging_tile(slow, 60, int'(model.partial_pixels % 8), int'(model.full_pixels % 8));
+    end
+    drain(40000, "lagging tiles");
+
     // tiny triangles back to back, so that packet-store entries are reused while some tiles lag
     stream.tiny_triangles(400, 6);
     drain(40000, "tiny triangles");
@@ -1504,6 +1747,7 @@ module dbg_top_tb;
       "flush": run_flush();
       "registers": run_registers();
       "resets": run_resets();
+      "reset_writes": run_reset_writes();
       "directed": run_directed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
