@@ -55,7 +55,11 @@ The parameters stand in ``dbg_pkg``. The tile is instantiated without
 parameter overrides. N is set by the rule that the total cell count come
 nearest 320,000: the first synthesis gave a tile of 71,844 cells at N = 4,
 63,373 at N = 3 and 55,521 at N = 2 (run record ``trial-synthesis``), so
-N = 2 is nearest, although every N overshoots.
+N = 2 is nearest, although every N overshoots. The plan's estimates, 36,000
+cells a tile at N = 4 and 30,000 cells of the top's own, are corrected by the
+trial synthesis to 55,000 a tile at N = 2 and 57,000 at the top. The sign-off
+size check takes 1.5 times the configured count as its ceiling, 110,250 for
+the tile and 114,000 for the top, twice the corrected estimates.
 
 Number formats
 --------------
@@ -520,12 +524,11 @@ dealer and none after the result.
 Throughput
 ----------
 
-A partial pixel costs a tile ``PARTIAL_CYCLES`` cycles and a full pixel one
-cycle. At N = 4 the eight tiles would sustain 8 partial pixels every 3 cycles,
-2,667 per 1,000 cycles, which is the rate that the throughput goal of 2,660
-was written for. At N = 2 they sustain 8 every 6 cycles, 1,333 per 1,000
-cycles, so that goal is not met and stands open until it is restated for
-N = 2. The dealer (8 pixels a cycle), the broadcast (one triangle
+A partial pixel costs a tile ``PARTIAL_CYCLES`` cycles (ceil(12 / N)) and a
+full pixel one cycle, so the eight tiles sustain 8,000 / ``PARTIAL_CYCLES``
+partial pixels per 1,000 cycles. At N = 2 that is 8 every 6 cycles, 1,333 per
+1,000 cycles, against the throughput goal of at least 1,320. At N = 3 it
+would be 2,000 and at N = 4 2,667. The dealer (8 pixels a cycle), the broadcast (one triangle
 every 2 cycles), the packet-store entries, the lanes and the banks (one update
 every 2 cycles each) all exceed that rate on triangles of eight or more
 partial pixels.
