@@ -25,9 +25,12 @@ rule and checks every result, credit and release.
    * - ``directed``
      - a triangle inside one pixel, corners about 2^-8 px outside an edge,
        vertices at depth 0 and 1 on pixel sides, extreme gradients, missed
-       partial pixels, edges with the smallest and largest reciprocals
+       partial pixels, edges with the smallest and largest reciprocals, a
+       unit edge standing on a top side or lying on a left side, a steep
+       200-pixel edge crossing the right half of top sides
    * - ``rate``
-     - sustained partial and full pixels
+     - sustained partial and full pixels, and full pixels with end-marker
+       tokens at one record a cycle
    * - ``tokens``
      - tokens, end markers on pixels, entry reuse, reset in mid-traffic
 
@@ -100,7 +103,11 @@ These are not checked by any bench yet:
   stream has reached; it is believed unobservable, not proved.
 * The ``flush_done`` sweep and the write-over-reset sweeps run at one phase
   relation of ``clk`` and ``clk_reg``, that of the bench's clocks.
-* One tile mutant survives (run record ``mutants-3``).
+* One tile mutant survives (run record ``mutants-3``): the far corner's clamp
+  in ``pick_low`` stuck, which is equivalent at the ports because the clamp's
+  only reader takes the minimum with a value that is never larger. The
+  combinational part is proved by the equivalence checker, the single reader
+  and common enable are read from the RTL.
 
 Coverage
 --------

@@ -112,3 +112,23 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 14,291 (own cells)
      - ``top-route-2.rst``
+   * - mutants-3
+     - dbg_tile
+     - mutants, 29 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-3.rst``
+   * - mutants-4
+     - dbg_top
+     - mutants, 27 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-4.rst``
