@@ -14,11 +14,7 @@ set fast_macro_libs [list \
   build/dbg_tile/dbg_tile_FF.lib]
 set ram_masters {fakeram7_64x256 fakeram_256x64}
 
-# strip, SRAM halo and placement density
-set aspect 5.0
-set edge_margin 4.05
-set west_margin 5.0
-set channel 10.0
+# SRAM halo and placement density
 set ram_halo 1.0
 set density 0.60
 
