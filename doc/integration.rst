@@ -7,8 +7,10 @@ south. The macro contains eight placed copies of the hardened tile
 ``dbg_tile`` and ten SRAMs. Its ports and registers are given in the
 interface document. The figures below come from the routed top of run
 ``top-route-2`` and the tile of run ``tile-signoff-1``, and each names its
-run. The macro is not signed off, because the throughput goal is open (see
-the README).
+run. Both levels were signed off on the clean rebuild of run ``closure-1``,
+which kept the outline, pins and grid of ``top-route-2``. There the top's
+power is 140.6 mW and its drop 1.58% on ``VDD`` and 1.51% on ``VSS``; the
+other figures below are still those of ``top-route-2``.
 
 Outline and pins
 ----------------

@@ -132,3 +132,13 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      -
      -
      - ``mutants-4.rst``
+   * - closure-1
+     - both
+     - clean ``make signoff``, SIGNOFF PASS at both levels
+     - +1.6 (top, sign-off), +14 (tile)
+     - 0
+     - +5.0 (top, sign-off), +5.6 (tile)
+     - 24 gcell edges at global route (top)
+     - 0
+     - 14,593 (top's own cells), 10,947 (tile)
+     - ``closure-1.rst``
