@@ -265,7 +265,8 @@ layout: $(TILE)/6_final.gds $(TOP)/6_final.gds
 ci: design layout check check-final early equiv
 
 # every level from its sources to GDS, the sign-off command at each level with its figures recorded,
-# then the own checks and the netlist runs. Run it with -k so that every part runs.
+# then the own checks and the netlist runs. Run it with -k so that every part runs, and with -j 2 at
+# most, since a flat timing session takes 11 GB beside the top's sign-off (three jobs ran out of 48 GB).
 .PHONY: signoff-tile signoff-top
 signoff: signoff-tile signoff-top own-checks equiv scan-sim xcheck
 signoff-tile: $(TILE)/6_final.gds
