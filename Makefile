@@ -267,12 +267,24 @@ ci: design layout check check-final early equiv
 # every level from its sources to GDS, the sign-off command at each level with its figures recorded,
 # then the own checks and the netlist runs. Run it with -k so that every part runs, and with -j 2 at
 # most, since a flat timing session takes 11 GB beside the top's sign-off (three jobs ran out of 48 GB).
-.PHONY: signoff-tile signoff-top
+.PHONY: signoff-tile signoff-top release
+SIGNOFF_FLAGS ?= --record
 signoff: signoff-tile signoff-top own-checks equiv scan-sim xcheck
 signoff-tile: $(TILE)/6_final.gds
-	$(SIGNOFF) run signoff/dbg_tile.toml --record -j $(THREADS)
+	$(SIGNOFF) run signoff/dbg_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS)
 signoff-top: $(TOP)/6_final.gds signoff-tile
-	$(SIGNOFF) run signoff/dbg_top.toml --record -j $(THREADS)
+	$(SIGNOFF) run signoff/dbg_top.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+
+# a release: the same, with the release bars in each level's sign-off run, then the hand-off views
+# built from that build and read back. Every part runs; any failure fails the target.
+release:
+	status=0; \
+	$(MAKE) -k signoff SIGNOFF_FLAGS="--record --release" || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) -k check-views || status=1; \
+	$(MAKE) views-test || status=1; \
+	exit $$status
+
 own-checks: layout
 
 # the project's own checks across both levels on the final views, outside CI
