@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through
-it. Each finding that held is listed here with its fix and the test or run
-that covers it. A second set of cases (R2) was taken after the specification
-was written. Bench runs are named by their ``+test`` argument; tile-bench
+The architecture was reviewed before design work by working concrete cases
+through it. A second set of cases (R2) was taken after the specification was
+written. Bench runs are named by their ``+test`` argument; tile-bench
 runs carry the prefix ``tile:``.
 
 .. list-table::
@@ -56,8 +55,8 @@ runs carry the prefix ``tile:``.
        bench run
    * - DR-5
      - A triangle whose only record is empty is never broadcast and never
-       frees its slot, so setup stalls after 64; an empty last record leaves
-       its entry waiting; a lane opened with no tiles retires an inverted
+       frees its slot, so setup stalls after 64. An empty last record leaves
+       its entry waiting. A lane opened with no tiles retires an inverted
        range.
      - serious
      - Empty records deal nothing and open no lane, the slot is freed at the
@@ -90,9 +89,9 @@ runs carry the prefix ``tile:``.
        N other than 4. The trial synthesis set N = 2, and the goal became
        1,320 partial pixels per 1,000 cycles at the RTL freeze.
      - run ``trial-synthesis``, and top run ``workload`` (1,329 in run
-       ``top-route-2``)
+       ``closure-1``)
    * - DR-9
-     - 6,000 scan flops take 2,200 um², leaving 0.084 um² per other cell; the
+     - 6,000 scan flops take 2,200 um², leaving 0.084 um² per other cell. The
        700 um strip summed to 716 um and was not 5:1.
      - serious
      - The outline is derived from the cell area after synthesis and scan
@@ -118,7 +117,7 @@ runs carry the prefix ``tile:``.
    * - DR-12
      - A registered depth_ready forces a bubble or a duplicate word.
      - minor
-     - depth_ready drives the output register's load and the queue pop;
+     - depth_ready drives the output register's load and the queue pop, and
        inputs have two-entry skid buffers.
      - top run ``random`` (random back-pressure on every port)
    * - DR-13
@@ -134,19 +133,21 @@ runs carry the prefix ``tile:``.
      - minor
      - Each SRAM's clock pin is hung near the pin, on a leaf or through a
        buffer of its own from the net above, where its clock with the pin's
-       own load arrives nearest that of the register that reads it; the
+       own load arrives nearest that of the register that reads it. The
        loop budget is about 380 ps.
      - the routed top's sign-off slack in run ``top-route-2``, with setup
        and hold met in both modes at every corner and the SRAMs clocked 10
        to 33 ps after their readers. In run ``top-route-1``, with each SRAM
        on the leaf that matched its reader before the SRAM's load was added,
-       bank 0's SRAM was clocked about 150 ps after its reader.
+       bank 0's SRAM was clocked about 150 ps after its reader. The bank-loop
+       check of run ``closure-1`` gives +17.5 ps at SS (bank 4), an estimate
+       on the SRAMs' typical-only views.
    * - R2-1
      - A triangle with vertices (10.25, 10.25), (10.75, 10.25) and (10.25,
        10.75) lies inside one pixel; only its vertices give candidates, and
        a packet of plane, edges and reciprocals has no vertices.
      - serious
-     - The packet carries the three vertices; edges are evaluated from them
+     - The packet carries the three vertices. Edges are evaluated from them,
        and the 368 used bits fit in 512 (specification, Setup packet).
      - tile run ``tile:directed``; model self-test
    * - R2-2
@@ -167,10 +168,10 @@ runs carry the prefix ``tile:``.
        bounds and the cache).
      - top run ``registers``
    * - R2-4
-     - The plan both allowed and refused register accesses during
+     - The specification both allowed and refused register accesses during
        initialization.
      - minor
-     - The register port refuses only during reset of either domain; only
+     - The register port refuses only during reset of either domain. Only
        the coverage and setup ports wait for initialization (specification,
        Clocks and resets).
      - top run ``registers``

@@ -55,7 +55,7 @@ Top-level ports
      - in
      - 512
      - ``clk``
-     - setup packet (specification, setup packet)
+     - setup packet (specification, Setup packet)
    * - ``rast_cov_valid``
      - in
      - 1
@@ -85,7 +85,7 @@ Top-level ports
      - in
      - 1
      - ``clk``
-     - 1: flush command; masks, tile and ``last`` are ignored
+     - 1: flush command, with masks, tile and ``last`` ignored
    * - ``rast_cov_last``
      - in
      - 1
@@ -155,7 +155,8 @@ Top-level ports
      - in
      - 80
      - ``clk``, ``clk_reg``
-     - chains 0 to 63: tile ``t`` chain ``c`` on ``8 t + c``; 64 to 79: top
+     - tile ``t``'s chain ``c`` on bit ``8 t + c`` (0 to 63), the top's own
+       chains on bits 64 to 79
    * - ``scan_out``
      - out
      - 80
@@ -193,14 +194,12 @@ a read in the same cycle would give it.
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 ``enable``: 0 stops setup and coverage intake; bit 1
-       ``invalidate``: writing 1 starts an invalidate, reads 0
+     - control bits, below
    * - 0x0008
      - ``STATUS``
      - RO, bit 2 W1C
      - 0x00000000
-     - bit 0 ``idle``; bit 1 ``initialized``; bit 2 ``flush_done``, sticky,
-       cleared by writing 1; bit 3 ``invalidate_busy``
+     - status bits, below
    * - 0x0010
      - ``TRIANGLES``
      - RO
@@ -232,6 +231,40 @@ a read in the same cycle would give it.
      - 0
      - transfers on the depth port
 
+``CONTROL`` and ``STATUS`` hold these bits, and bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bit
+     - field
+     - meaning
+   * - ``CONTROL``
+     - 0
+     - ``enable``
+     - 0 stops setup and coverage intake
+   * - ``CONTROL``
+     - 1
+     - ``invalidate``
+     - writing 1 starts an invalidate, reads 0
+   * - ``STATUS``
+     - 0
+     - ``idle``
+     - no work held in the design
+   * - ``STATUS``
+     - 1
+     - ``initialized``
+     - every bank has finished its initialization walk
+   * - ``STATUS``
+     - 2
+     - ``flush_done``
+     - a flush has finished, sticky, cleared by writing 1
+   * - ``STATUS``
+     - 3
+     - ``invalidate_busy``
+     - an invalidate is in progress
+
 Counters are 32 bits and wrap. ``idle`` is 1 when no record, pixel, lane,
 update, eviction or bank walk is held anywhere in the design. ``initialized``
 is 0 from reset until every bank has invalidated its entries. The
@@ -239,11 +272,10 @@ initialization walk counts as held work, so ``idle`` reads 0 whenever
 ``initialized`` reads 0, and both read 1 from the same cycle on.
 
 ``flush_done`` is set when every bank has finished the walk of a flush, and
-stays set until a write with bit 2 set clears it. A set and a
-clearing write in the same cycle leave it set. An access in the cycle of the
-set returns the value from before it, so a write of 1 in that cycle returns
-``flush_done`` = 0 and leaves it 1, while a write one cycle later returns 1
-and leaves it 0.
+stays set until a write with bit 2 set clears it. A set and a clearing write
+in the same cycle leave it set. An access in the cycle of the set returns the
+value from before it, so a write of 1 in that cycle returns ``flush_done`` = 0
+and leaves it 1, while a write one cycle later returns 1 and leaves it 0.
 
 Where requests meet
 -------------------
@@ -256,10 +288,10 @@ Where requests meet
    * - two updates to one screen tile
      - applied in the order their records were accepted
    * - updates to one bank index with different tags
-     - applied in order; each evicts the entry that the one before it wrote
+     - applied in order, each evicting the entry that the one before it wrote
    * - flush and updates
      - every update accepted before the flush is applied and then evicted by
-       the flush; every update after it lands in the emptied cache
+       the flush, and every update after it lands in the emptied cache
    * - invalidate and updates
      - every record accepted before intake stopped is applied, then
        invalidated without an eviction
@@ -268,26 +300,27 @@ Where requests meet
    * - evictions of one screen tile
      - leave in the order they were made
    * - a register write to ``CONTROL`` and traffic
-     - takes effect at the next record boundary of the coverage queue; a
+     - takes effect at the next record boundary of the coverage queue, and a
        record already accepted is processed
    * - a register read of a counter and the event it counts
-     - the order is free; a read returns the count before or after that event
+     - the order is free, and a read returns the count before or after that
+       event
    * - ``STATUS.flush_done`` set and cleared in one cycle
-     - the set wins; the clearing write returns 0
+     - the set wins, and the clearing write returns 0
    * - a setup packet and a coverage record in one cycle
-     - both are taken; a pixel record whose triangle's packet is still in the
-       setup skid buffer waits for it
+     - both are taken, and a pixel record whose triangle's packet is still in
+       the setup skid buffer waits for it
    * - reset of ``clk`` during a register access
      - an access not yet performed, or whose acknowledge the reset cleared
-       before ``clk_reg`` saw it, is performed after the core leaves reset;
-       one already acknowledged completes with its data from before the reset.
+       before ``clk_reg`` saw it, is performed after the core leaves reset.
+       One already acknowledged completes with its data from before the reset.
        A write therefore lands exactly when ``reg_ack`` rises after ``rst_n``
        has risen; a write acknowledged earlier was performed before the reset
        and is cleared by it
    * - reset of ``clk_reg`` during a register access
      - ``reg_ack`` falls on the third ``clk_reg`` edge of the reset; a request
        that reached the core before the reset is still performed. A write
-       either lands or is dropped; one that ``reg_ack`` answered has landed,
+       either lands or is dropped. One that ``reg_ack`` answered has landed,
        and a write that lands with the reset at some point lands with any
        later reset
    * - both resets, asserted together, during a register access
@@ -328,7 +361,7 @@ pin and every output comes from a register.
    * - ``bcast_beat``
      - in
      - 1
-     - 0: packet bits 255:0; 1: packet bits 511:256
+     - 0 for packet bits 255:0, 1 for bits 511:256
    * - ``bcast_data``
      - in
      - 256
@@ -360,7 +393,7 @@ pin and every output comes from a register.
    * - ``pix_full``
      - in
      - 1
-     - 1: full pixel; 0: partial
+     - 1 for a full pixel, 0 for a partial one
    * - ``pix_lane``
      - in
      - 4

@@ -6,9 +6,9 @@ engine. It receives triangle setup packets and coarse coverage from the coarse
 rasterizer, computes a conservative depth range for every covered pixel, folds
 the pixel ranges into one range per 8x8 screen tile, and keeps those ranges in
 a 2,048-entry cache whose victims are sent to the depth unit. The macro is
-closed at 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C on ASAP7. The ports and
-registers are specified in the interface document; this document gives the
-function, the arithmetic, the structure and the budgets.
+signed off at 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C on ASAP7 (run
+``closure-1``). The ports and registers are specified in the interface
+document.
 
 Levels and parameters
 ---------------------
@@ -55,11 +55,11 @@ The parameters stand in ``dbg_pkg``. The tile is instantiated without
 parameter overrides. N is set by the rule that the total cell count come
 nearest 320,000: the first synthesis gave a tile of 71,844 cells at N = 4,
 63,373 at N = 3 and 55,521 at N = 2 (run record ``trial-synthesis``), so
-N = 2 is nearest, although every N overshoots. The plan's estimates, 36,000
+N = 2 is nearest, although every N overshoots. The first estimates, 36,000
 cells a tile at N = 4 and 30,000 cells of the top's own, are corrected by the
 trial synthesis to 55,000 a tile at N = 2 and 57,000 at the top. The sign-off
 size check takes 1.5 times the configured count as its ceiling, 110,250 for
-the tile and 114,000 for the top, twice the corrected estimates.
+the tile and 114,000 for the top, about twice the corrected estimates.
 
 Number formats
 --------------
@@ -155,7 +155,7 @@ Edge values (units of 2^-16 square pixels, 47-bit signed)::
     E_i(c01) = E_i(c00) - 256 dx_i
     E_i(c11) = E_i(c00) + 256 dy_i - 256 dx_i
 
-A point is inside edge ``i`` when ``E_i >= 0``; the triangle is closed.
+A point is inside edge ``i`` when ``E_i >= 0``, so the triangle is closed.
 
 Plane values at 38 fractional bits (Q.38, 61-bit signed)::
 
@@ -248,16 +248,16 @@ Each of the three roundings in steps 2 and 3 rounds down, and together they
 lose less than 4 units of ``2^-16``: the shift of ``A`` loses less than one
 unit of ``A'``, worth ``m / 2^17 < 1``; the rounding of ``m`` loses less than
 2 in ``2^17``, worth less than 2; and the floor loses less than 1. So ``t``
-lies in ``[T, T + 4) / 2^16``. Moving the point by ``4 / 2^16`` of a pixel along the side changes
-edge ``j`` by at most ``4 |s_j| * 2^-8`` in the units of ``E``, which is
-``4 |s_j|`` in the units of ``F_j``, and changes the depth by at most
-``4 |g|`` in the units of ``W``. So a true crossing inside the other two
-edges is always accepted, and its true depth lies in ``[lo, hi]``. A point
-accepted in error lies on edge ``i`` within that tolerance of the lines of the
-other two edges. Near a sharp vertex such a point can lie well outside the
-triangle, so the range can widen up to the plane's range over the pixel, and a
-partial pixel that the triangle misses can still give a range. Every result
-stays conservative.
+lies in ``[T, T + 4) / 2^16``. Moving the point by ``4 / 2^16`` of a pixel
+along the side changes edge ``j`` by at most ``4 |s_j| * 2^-8`` in the units
+of ``E``, which is ``4 |s_j|`` in the units of ``F_j``, and changes the depth
+by at most ``4 |g|`` in the units of ``W``. So a true crossing inside the
+other two edges is always accepted, and its true depth lies in ``[lo, hi]``. A
+point accepted in error lies on edge ``i`` within that tolerance of the lines
+of the other two edges. Near a sharp vertex such a point can lie well outside
+the triangle, so the range can widen up to the plane's range over the pixel,
+and a partial pixel that the triangle misses can still give a range. Every
+result stays conservative.
 
 Reduction and conversion
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -270,10 +270,10 @@ candidates::
     zmin = clamp(floor(lo30 * (2^24 - 1) / 2^30), 0, 2^24 - 1)
     zmax = clamp(ceil(hi30 * (2^24 - 1) / 2^30), 0, 2^24 - 1)
 
-A pixel with no candidate gives the
-empty range ``zmin = 2^24 - 1``, ``zmax = 0``, which is the identity of the
-fold below. Every rounding widens the range, so no bound is tighter than the
-exact minimum and maximum of the plane over the pixel's part of the triangle.
+A pixel with no candidate gives the empty range ``zmin = 2^24 - 1``,
+``zmax = 0``, which is the identity of the fold below. Every rounding widens
+the range, so no bound is tighter than the exact minimum and maximum of the
+plane over the pixel's part of the triangle.
 
 Screen-tile bounds and the cache
 --------------------------------
@@ -321,10 +321,9 @@ Invalidate. Writing 1 to ``CONTROL.invalidate`` stops coverage intake. The
 records already accepted (the skid buffer included) reach their banks; the
 invalidate then follows the last of them through the record queue as a lane
 with no tiles. Every bank then invalidates all entries without sending them,
-and intake resumes.
-``STATUS.invalidate_busy`` is 1 from the write until the walk ends. An
-invalidate waits behind a pixel record whose setup packet has not arrived.
-An invalidated entry is written as zero.
+and intake resumes. ``STATUS.invalidate_busy`` is 1 from the write until the
+walk ends. An invalidate waits behind a pixel record whose setup packet has
+not arrived. An invalidated entry is written as zero.
 
 Initialization. After reset every bank invalidates its 256 entries. The
 coverage and setup ports accept nothing until then, and
@@ -350,7 +349,7 @@ A record that is neither a flush nor its triangle's last record and has both
 masks empty is dropped when it is taken. Every other pixel record waits for
 its triangle's packet to be stored. Setup intake stays open during an
 invalidate, so that a record accepted ahead of its packet cannot block the
-walk; ``CONTROL.enable`` = 0 stops both ports.
+walk. ``CONTROL.enable`` = 0 stops both ports.
 
 A mask bit ``k`` is pixel ``(px, py) = (k mod 8, k div 8)``. A pixel whose
 full and partial bits are both set is a partial pixel.
@@ -370,8 +369,8 @@ A dealt pixel carries ``last`` when it is its tile's last pixel of the
 record. End-marker tokens go out in the record's first cycle to the tiles that
 get no pixel from it, each as soon as that tile has credit; a token carries
 the entry and ``pix_end`` and costs its tile one sequencer cycle, which can
-overlap the idle cycles after a partial pixel. The lane's participating tiles are the tiles that received at least
-one pixel.
+overlap the idle cycles after a partial pixel. The lane's participating
+tiles are the tiles that received at least one pixel.
 
 Packet broadcast and release
 ----------------------------
@@ -421,12 +420,12 @@ queue is full. A flush lane needs every bank. The 8x8 crossbar steers each
 retiring lane to its bank's queue.
 
 Each bank owns one single-port 256x64 SRAM behind a two-entry command queue.
-An update takes a read cycle and a write cycle two cycles later; the port
+An update takes a read cycle and a write cycle two cycles later. The port
 gives writes priority, so under load a bank issues two reads and then two
 writes, one update every two cycles. The read of an update can come before the
 write of the update ahead of it, but never before the write of the one ahead
 of that, so the merge stage is the only stage to compare with. The index and
-tag compares with the merge stage are registered in the read cycle; on an
+tag compares with the merge stage are registered in the read cycle. On an
 index match the merge stage takes the older update's merged entry, tag
 included, in place of the SRAM read data. Only the compare of the read data's
 tag stays in the forward loop.
@@ -453,19 +452,19 @@ The bank's ordered read-modify-write was model-checked before its RTL was
 written, with two Murphi models that ``make model`` runs. The message model
 has the retirement side, one bank and the depth unit with back-pressure, three
 screen tiles (two on one index), three updates, a two-entry command queue, a
-one-entry eviction queue, a flush in mid-run, an invalidate and a final flush;
-a message that a state does not expect is an error. The pipeline model has the
-bank cycle by cycle with its queues, stages, single port, forward, walks and
-eviction reservation, at four updates, a two-entry command queue and a
-two-entry eviction queue, with the depth unit's ready free in every cycle.
+one-entry eviction queue, a flush in mid-run, an invalidate and a final
+flush. A message that a state does not expect is an error. The pipeline model
+has the bank cycle by cycle with its queues, stages, single port, forward,
+walks and eviction reservation, at four updates, a two-entry command queue and
+a two-entry eviction queue, with the depth unit's ready free in every cycle.
 They check data (every write equals an in-order reference cache), order per
 screen tile, that every update leaves exactly once after the final flush
 unless an invalidate dropped it, and that the drained state stays reachable.
 Both leave out the rest of the 256-entry walk (two indices stand in for it)
 and real bound values, which are modelled as the set of updates folded into an
 entry. Each model was seen to fail on planted faults (no forward, forward on
-an equal tag only, no eviction reservation, forward that skips walk entries,
-a flush reported done at the start of its walk), and each counterexample is a
+an equal tag only, no eviction reservation, forward that skips walk entries, a
+flush reported done at the start of its walk), and each counterexample is a
 directed bench case.
 
 Latency
@@ -528,10 +527,10 @@ A partial pixel costs a tile ``PARTIAL_CYCLES`` cycles (ceil(12 / N)) and a
 full pixel one cycle, so the eight tiles sustain 8,000 / ``PARTIAL_CYCLES``
 partial pixels per 1,000 cycles. At N = 2 that is 8 every 6 cycles, 1,333 per
 1,000 cycles, against the throughput goal of at least 1,320. At N = 3 it
-would be 2,000 and at N = 4 2,667. The dealer (8 pixels a cycle), the broadcast (one triangle
-every 2 cycles), the packet-store entries, the lanes and the banks (one update
-every 2 cycles each) all exceed that rate on triangles of eight or more
-partial pixels.
+would be 2,000 and at N = 4 2,667. The dealer (8 pixels a cycle), the
+broadcast (one triangle every 2 cycles), the packet-store entries, the lanes
+and the banks (one update every 2 cycles each) all exceed that rate on
+triangles of eight or more partial pixels.
 
 Floorplan
 ---------
@@ -540,11 +539,11 @@ The macro is a strip with its long edges north and south, between the coarse
 rasterizer and the depth unit. Its height is the tile's height plus 4.32 um
 above and below, a margin on both the row and the M4 track grid so that the
 macros' pins at the core's edges lie on tracks; its width is five times its
-height. From west to east it
-holds a 5 um margin, four tiles with 10 um channels, the center, four tiles
-with 10 um channels and a 5 um margin. The western tiles are mirrored (MY)
-and the eastern ones placed as drawn (R0), so every tile's pin edge faces the
-center, and every tile is flush with the core's north and south edges.
+height. From west to east it holds a 5 um margin, four tiles with 10 um
+channels, the center, four tiles with 10 um channels and a 5 um margin. The
+western tiles are mirrored (MY) and the eastern ones placed as drawn (R0), so
+every tile's pin edge faces the center, and every tile is flush with the
+core's north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -616,10 +615,10 @@ cycle. Each tile registers ``core_rst`` once more at its pin, so its logic
 leaves reset one cycle after the center. Initialization lasts longer than
 that, so no record or broadcast reaches a tile in its last reset cycle.
 Outputs are undefined until the reset stages have acted: up to 16 cycles of
-``clk`` at the top, two at a tile. Control flops have synchronous resets;
-datapath flops have none. While
-the core is in reset or initializing, the coverage and setup ports accept
-nothing. The register port refuses only during reset of either domain.
+``clk`` at the top, two at a tile. Control flops have synchronous resets, and
+datapath flops have none. While the core is in reset or initializing, the
+coverage and setup ports accept nothing. The register port refuses only during
+reset of either domain.
 
 The front end's reset is also synchronized into ``clk``, where it stops the
 core from taking new register accesses. A reset of ``clk`` alone clears the

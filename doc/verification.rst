@@ -6,7 +6,8 @@ and bit-exact to the specification, and against an exact rational evaluation
 of each pixel's true depth range that the benches compute themselves. Both
 were written from the specification and the interface document alone. Each
 run ends in ``BENCH PASS`` or ``BENCH FAIL`` and runs in Verilator and in the
-four-state simulator.
+four-state simulator. In run ``closure-1`` the sign-off command ran both
+benches on the RTL and on the netlists, and every run passed.
 
 Tile bench
 ----------
@@ -48,13 +49,15 @@ final flush, and watches the register port's four-phase protocol.
      - content
    * - ``workload``
      - an 800-triangle mesh of a ground plane in perspective, every triangle
-       at least 8 partial pixels, depth unit always ready; prints
-       ``partial_pixels_per_kcycle`` and gives the activity for power
+       at least 8 partial pixels, depth unit always ready. It prints
+       ``partial_pixels_per_kcycle`` (1,329 in run ``closure-1``) and gives
+       the activity for power
    * - ``edges``
-     - vertical and horizontal edge records; prints the cycles per record
+     - vertical and horizontal edge records. It prints the cycles per record
+       (13 in run ``closure-1``)
    * - ``latency``
-     - an isolated update and the eviction it later causes; prints
-       ``result_to_write_cycles``
+     - an isolated update and the eviction it later causes. It prints
+       ``result_to_write_cycles`` (8 in run ``closure-1``)
    * - ``random``
      - random traffic with back-pressure on the setup, coverage and depth
        ports, empty records, flushes, counter reads, enable off and on
@@ -79,7 +82,8 @@ final flush, and watches the register port's four-phase protocol.
        for ``rst_reg_n``, land whenever ``reg_ack`` answered and whenever an
        earlier reset let it land
    * - ``directed``
-     - the review's cases and the bank's model-checking counterexamples:
+     - the design review's cases and the bank's model-checking
+       counterexamples:
        empty records, pixel-less triangles, flush inside a triangle,
        back-to-back updates to one screen tile and to one index, updates
        right after a flush and an invalidate, ``depth_ready`` toggling,
@@ -112,7 +116,8 @@ These are not checked by any bench yet:
 Coverage
 --------
 
-All runs of each bench together reach, by the sign-off command's count:
+All runs of each bench together reach, by the sign-off command's count (run
+``mutants-2``):
 
 .. list-table::
    :header-rows: 1
