@@ -275,11 +275,12 @@ signoff-tile: $(TILE)/6_final.gds
 signoff-top: $(TOP)/6_final.gds signoff-tile
 	$(SIGNOFF) run signoff/dbg_top.toml $(SIGNOFF_FLAGS) -j $(THREADS)
 
-# a release: the same, with the release bars in each level's sign-off run, then the hand-off views
-# built from that build and read back. Every part runs; any failure fails the target.
+# a release: the same, with the release bars in each level's sign-off run instead of recording, so that
+# its figures are held to the record of the last make signoff, then the hand-off views built from that
+# build and read back. Every part runs; any failure fails the target.
 release:
 	status=0; \
-	$(MAKE) -k signoff SIGNOFF_FLAGS="--record --release" || status=1; \
+	$(MAKE) -k signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k check-views || status=1; \
 	$(MAKE) views-test || status=1; \
