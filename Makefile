@@ -218,16 +218,16 @@ check-layout-test: $(TILE)/6_final.def
 # constraints and taps of each routed level
 early: early-tile early-top
 early-tile: $(TILE)/6_final.def
-	$(SIGNOFF) run signoff/dbg_tile.toml --early $<
+	$(SIGNOFF) run signoff/dbg_tile.toml --early $< --out build/signoff/early_dbg_tile
 early-top: $(TOP)/6_final.def
-	$(SIGNOFF) run signoff/dbg_top.toml --early $<
+	$(SIGNOFF) run signoff/dbg_top.toml --early $< --out build/signoff/early_dbg_top
 
 # sources, benches, mutants and coverage (held from the RTL freeze on)
 design: design-tile design-top
 design-tile:
-	$(SIGNOFF) run signoff/dbg_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+	$(SIGNOFF) run signoff/dbg_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/design_dbg_tile
 design-top:
-	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/design_dbg_top
 
 # the routed netlist of each level against its RTL
 equiv: fold-test equiv-tile equiv-top
@@ -262,7 +262,9 @@ picture: $(TILE)/6_final.def $(TOP)/6_final.def $(TILE)/dbg_tile.lef
 .PHONY: layout check-final check-final-tile check-final-top signoff
 layout: $(TILE)/6_final.gds $(TOP)/6_final.gds
 
-ci: design layout check check-final early equiv
+# the layout first, since its chain of stages is the longest; the design checks and each level's routed
+# checks run beside it once their inputs exist
+ci: layout design check check-final early equiv
 
 # every level from its sources to GDS, the sign-off command at each level with its figures recorded,
 # then the own checks and the netlist runs. Run it with -k so that every part runs, and with -j 2 at
