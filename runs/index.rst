@@ -142,3 +142,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 14,593 (top's own cells), 10,947 (tile)
      - ``closure-1.rst``
+   * - release-1.0
+     - both
+     - clean rebuild, SIGNOFF PASS with the release bars at both levels, views
+       read back
+     - +1.6 (top, sign-off), +14 (tile)
+     - 0
+     - +5.0 (top, sign-off), +5.6 (tile)
+     - 24 gcell edges at global route (top), as ``closure-1``
+     - 0
+     - 14,593 (top's own cells), 10,947 (tile)
+     - ``release-1.0.rst``
