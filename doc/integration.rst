@@ -5,21 +5,22 @@ Judithel-DBG is placed as one hard macro, ``dbg_top``, per raster engine, in
 a strip between the coarse rasterizer to the north and the depth unit to the
 south. The macro contains eight placed copies of the hardened tile
 ``dbg_tile`` and ten SRAMs. Its ports and registers are given in the
-interface document. The figures below come from the routed top of run
-``top-route-2`` and the tile of run ``tile-signoff-1``, and each names its
-run. Both levels were signed off on the clean rebuild of run ``closure-1``,
-which kept the outline, pins and grid of ``top-route-2``. There the top's
-power is 140.6 mW and its drop 1.58% on ``VDD`` and 1.51% on ``VSS``; the
-other figures below are still those of ``top-route-2``.
+interface document. The figures below come from the build of release 1.0
+(run ``release-1.0``), which signed off both levels, and each names its run.
 
 Outline and pins
 ----------------
 
-The macro is 993.60 x 198.72 um (run ``top-route-2``), long edges north and
-south, with its origin at the south-west corner. Signal pins are on M5 on the
-north and south edges and on M4 on the west edge. Positions are the pin
-centers along the edge, in um from the west end of the north and south edges
-and from the south end of the west edge (run ``top-route-2``).
+The macro is 993.60 x 198.72 um, long edges north and south, with its
+origin at the south-west corner. Signal pins are on M5 on the north and south
+edges and on M4 on the west edge. Positions are the pin centers along the
+edge, in um from the west end of the north and south edges and from the south
+end of the west edge (run ``release-1.0``). ``clk`` and ``rst_n`` are fixed
+by the floorplan. The pin placer puts the others inside the regions of their
+groups (``rast_*`` in the middle third of the north edge, ``depth_*`` in
+that of the south edge, the register port on the west edge, the scan pins on
+the south edge outside its middle third), so a new layout can move them
+inside those regions.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +32,11 @@ and from the south end of the west edge (run ``top-route-2``).
    * - ``rast_cov_*``
      - north
      - M5
-     - 401.9 to 450.0
+     - 401.5 to 445.8
    * - ``rast_setup_valid``, ``rast_setup_ready``
      - north
      - M5
-     - 445.6, 445.7
+     - 448.2, 448.0
    * - ``rast_setup_packet``
      - north
      - M5
@@ -47,7 +48,7 @@ and from the south end of the west edge (run ``top-route-2``).
    * - ``depth_*``
      - south
      - M5
-     - 469.4 to 499.4
+     - 469.9 to 497.6
    * - ``scan_in``, ``scan_out``
      - south
      - M5
@@ -60,7 +61,7 @@ and from the south end of the west edge (run ``top-route-2``).
        ``rst_reg_n``, ``reg_addr[15:2]``, ``reg_wdata`` but bits 19 to 10
      - west
      - M4
-     - 0.8 to 10.5
+     - 0.8 to 7.7
    * - ``reg_addr[1:0]``, ``reg_wdata[19:10]``
      - west
      - M4
@@ -79,7 +80,7 @@ has 33 vertical M9 straps, 1.6 um wide at a 30 um pitch, from 4.31 to
 194.41 um, and 7 horizontal M8 straps, 1.6 um wide at a 30 um pitch, across
 the width of the macro. The ``VDD`` straps are centered at x = 8.654 + 30 k um
 on M9 and y = 12.92 + 30 k um on M8, and the ``VSS`` straps 2.6 um west and
-south of them (run ``top-route-2``). Below the mesh, M7 straps every
+south of them (run ``release-1.0``). Below the mesh, M7 straps every
 10.8 um and M6 straps every 5.4 um reach the M5 straps of the tiles and of
 the center and the M4 pins of the SRAMs.
 
@@ -92,13 +93,13 @@ Power and drop
 --------------
 
 The sign-off power of the top on the bench's workload at SS (0.63 V, 100 C),
-at the 740.7 ps clock, is 139.7 mW (run ``top-route-2``). Of this, 123.9 mW
+at the 740.7 ps clock, is 140.6 mW (run ``release-1.0``). Of this, 123.9 mW
 is counted as macro power: the eight tiles' views and 2 mW for each of the
 ten SRAMs, since the SRAM views carry no power. The static drop at that power
-is 1.58% on ``VDD`` (9.97 mV, at ``u_bank5.u_sram.u_ram``) and 1.51% on
-``VSS`` (9.54 mV, at ``u_bank4.u_sram.u_ram``), against the top's 2% share of
-the specification's 3% (run ``top-route-2``). The tile's own drop stays
-within its 1% share (run ``tile-signoff-1``). The chip's grid and bumps add to
+is 1.58% on ``VDD`` (9.97 mV) and 1.51% on ``VSS`` (9.53 mV), both at
+``u_bank5.u_sram.u_ram``, against the top's 2% share of the specification's
+3% (run ``release-1.0``). The tile's own drop is 0.26%, within its 1% share
+(run ``release-1.0``). The chip's grid and bumps add to
 these figures. The power, and the drop at the SRAMs, rest on the 2 mW
 assumption and are estimates.
 
@@ -110,7 +111,7 @@ and the macro synchronizes every crossing itself. Each clock has its own tree
 inside the macro, from its pin. The chip must balance its registers that talk
 to the macro against the insertion delays below, which are the clock's early
 and late arrival, with the 5% derates, at the register that the port budgets
-are measured from, the one nearest the mean arrival (run ``top-route-2``).
+are measured from, the one nearest the mean arrival (run ``release-1.0``).
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +120,18 @@ are measured from, the one nearest the mean arrival (run ``top-route-2``).
      - insertion delay at SS, early to late (ps)
      - insertion delay at FF, early to late (ps)
    * - ``clk``
-     - 532.3 to 615.7
-     - 332.0 to 380.3
+     - 509.8 to 590.1
+     - 316.8 to 365.8
    * - ``clk_reg``
-     - 124.7 to 149.1
-     - 73.7 to 86.6
+     - 107.4 to 129.7
+     - 62.8 to 74.4
 
-The skew over every register of both levels is 69.8 ps at SS and 57.1 ps at
+The skew over every register of both levels is 72.1 ps at SS and 48.1 ps at
 FF, against the specification's 120 ps, and the sign-off command reads
-68.4 ps (run ``top-route-2``). The tiles' registers are clocked some 20 to
-50 ps after the center's, and the ten SRAMs 10 to 33 ps after the registers
-that take their read data, from their typical view (run ``top-route-2``).
+52.3 ps at the top (run ``release-1.0``). The earliest clock pin at both
+corners is a flop in a tile (520.8 ps at SS, 325.8 ps at FF) and the latest
+that of a setup SRAM (593.9 ps and 375.9 ps), whose arrival rests on its
+typical view (run ``release-1.0``).
 
 Resets
 ------
@@ -183,13 +185,13 @@ registers.
 The hand-off constraints give the same budgets against the clock at the
 macro's pin. A -max delay has the late insertion delay at SS added (inputs)
 or taken off (outputs), and a -min delay the early one at FF, so a
-``rast_*`` input reads 945.7 ps max and 332.0 ps min, and a ``rast_*`` output
--285.7 ps max and -332.0 ps min (run ``top-route-2``). Setup at SS and hold at FF then come out as
-in sign-off, which checks them at those corners. Hold read at SS and setup
-read at FF are off by the difference between the corners' insertion delays
-(200.3 ps and 235.4 ps on ``clk``, 51.0 ps and 62.5 ps on ``clk_reg``, run
-``top-route-2``), so a chip that times the macro's ports there must shift the budgets by that
-difference.
+``rast_*`` input reads 920.1 ps max and 316.8 ps min, and a ``rast_*``
+output -260.1 ps max and -316.8 ps min (run ``release-1.0``). Setup at SS and
+hold at FF then come out as in sign-off, which checks them at those corners.
+Hold read at SS and setup read at FF are off by the difference between the
+corners' insertion delays (193.0 ps early and 224.3 ps late on ``clk``,
+44.6 ps and 55.3 ps on ``clk_reg``, run ``release-1.0``), so a chip that
+times the macro's ports there must shift the budgets by that difference.
 
 The register port is a four-phase handshake, so its timing is mostly the
 host's. The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` from before
@@ -208,8 +210,8 @@ run at 200 MHz from one source, ``scan_en`` is 1 and ``test_mode`` is held at
 capture, ``scan_en`` and ``test_mode`` are 0. There are 80 chains: tile ``t``
 chain ``c`` on ``scan_in[8 t + c]`` and ``scan_out[8 t + c]`` (0 to 63),
 then fifteen top chains on ``clk`` (64 to 78) and one on ``clk_reg`` (79).
-The longest chain holds 1,395 flops in a tile (run ``tile-signoff-1``) and
-1,062 at the top (run ``top-route-2``), against the specification's 1,500.
+The longest chain holds 1,395 flops in a tile and 1,062 at the top (run
+``release-1.0``), against the specification's 1,500.
 Each link runs from a scan flop's inverting output to the next flop's scan
 input, so a chain of odd length returns its input inverted. ``make
 scan-sim`` shifts a pattern through every chain of the routed netlists and
@@ -260,11 +262,11 @@ bound and the crossings between ``clk`` and ``clk_reg``) stands beside it in
 the macro's own constraints, ``constraints/dbg_top.func.sdc`` and
 ``constraints/dbg_top.shift.sdc``. The tile's constraints assume ``clk``
 insertion delays of 321.1 ps (late at SS) and 167.1 ps (early at FF) (run
-``tile-signoff-1``). The timing models of both levels contain the clock
+``release-1.0``). The timing models of both levels contain the clock
 insertion delay in their arcs, and have no arc at ``test_mode``, which the
 functional mode holds at 0, or at an input that no cell reads
 (``reg_addr[1:0]`` and every ``reg_wdata`` bit above bit 2, run
-``top-route-2``).
+``release-1.0``).
 
 ``make check-views`` reads the views back in the tools that take them, one
 line a check, and fails on any miss, missing file or message that it does

@@ -56,8 +56,9 @@ parameter overrides. N is set by the rule that the total cell count come
 nearest 320,000: the first synthesis gave a tile of 71,844 cells at N = 4,
 63,373 at N = 3 and 55,521 at N = 2 (run record ``trial-synthesis``), so
 N = 2 is nearest, although every N overshoots. The first estimates, 36,000
-cells a tile at N = 4 and 30,000 cells of the top's own, are corrected by the
-trial synthesis to 55,000 a tile at N = 2 and 57,000 at the top. The sign-off
+cells a tile at N = 4 and 30,000 cells of the top's own, are corrected to
+55,000 a tile at N = 2 by the trial synthesis and to 57,000 at the top by the
+top's synthesis of run ``top-route-2`` (57,245 cells). The sign-off
 size check takes 1.5 times the configured count as its ceiling, 110,250 for
 the tile and 114,000 for the top, about twice the corrected estimates.
 

@@ -117,7 +117,7 @@ Coverage
 --------
 
 All runs of each bench together reach, by the sign-off command's count (run
-``mutants-2``):
+``release-1.0``):
 
 .. list-table::
    :header-rows: 1
@@ -126,11 +126,11 @@ All runs of each bench together reach, by the sign-off command's count (run
      - lines
      - branches
    * - ``dbg_tile``
-     - 100% (465 of 465)
+     - 100% (470 of 470)
      - 98.5% (133 of 135)
    * - ``dbg_top``
-     - 100% (1,334 of 1,334)
-     - 99.5% (379 of 381)
+     - 100% (1,337 of 1,337)
+     - 99.5% (375 of 377)
 
 The two tile branches not reached test ``pair(step) < 12`` in the crossing
 evaluator, which is always true with two evaluators of six slots each.
