@@ -29,3 +29,12 @@ define prove_equal
 	  SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) THREADS=$(THREADS) \
 	  bash tools/equiv.sh
 endef
+
+# the same synthesis with the cells grouped by module, for the size account of level $(1)
+define synthesize_units
+	mkdir -p build/size/$(1)
+	DESIGN=$(1) OUT_DIR=build/size/$(1) THREADS=$(THREADS) LIB_FILES="$(CELL_LIBS)" MACRO_LIB_FILES="$(4)" \
+	  RTL_FILES="$(2)" SDC_FILE=$(3) BLACKBOXES="$(5)" \
+	  $(SYNTHESIS_TOOL) tools/synth_units.tcl > build/size/$(1)/units.log 2>&1 \
+	  || { tail -30 build/size/$(1)/units.log; exit 1; }
+endef
