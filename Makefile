@@ -188,6 +188,30 @@ check-views:
 views-test:
 	VIEWS=$(VIEWS) CELL_LIBS="$(CELL_LIBS)" OPENROAD=$(OPENROAD) bash tests/views/run.sh
 
+# cells, registers and area of each level by unit, and of the tile by pipeline stage, from a
+# synthesis that groups the flat run's cells by module. Each account must equal the flat run.
+.PHONY: size size-test
+SIZE := build/size
+size: $(SIZE)/dbg_tile.txt $(SIZE)/dbg_top.txt
+
+$(SIZE)/dbg_tile/units.v: $(TILE_RTL) constraints/dbg_tile.func.sdc tools/synth_units.tcl
+	$(call synthesize_units,dbg_tile,$(TILE_RTL),constraints/dbg_tile.func.sdc,,)
+
+$(SIZE)/dbg_top/units.v: $(TOP_RTL) constraints/dbg_top.func.sdc tools/synth_units.tcl $(TILE)/dbg_tile.lef
+	$(call synthesize_units,dbg_top,$(TOP_RTL),constraints/dbg_top.func.sdc,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib,dbg_tile)
+
+$(SIZE)/dbg_tile.txt: $(SIZE)/dbg_tile/units.v $(TILE)/1_synth.v scripts/cell_account.py
+	LEVEL=dbg_tile NETLIST=$< UNITS_LOG=$(SIZE)/dbg_tile/units.log FLAT_LOG=$(TILE)/1_synth.log \
+	  CELL_LIBS="$(CELL_LIBS)" STAGE_INPUTS=pix_ OUT=$@ $(PYTHON) scripts/cell_account.py
+
+$(SIZE)/dbg_top.txt: $(SIZE)/dbg_top/units.v $(TOP)/1_synth.v scripts/cell_account.py
+	LEVEL=dbg_top NETLIST=$< UNITS_LOG=$(SIZE)/dbg_top/units.log FLAT_LOG=$(TOP)/1_synth.log \
+	  CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib" OUT=$@ $(PYTHON) scripts/cell_account.py
+
+# the account fed broken copies of the tile's inputs, each of which must fail
+size-test: $(SIZE)/dbg_tile/units.v $(TILE)/1_synth.v
+	CELL_LIBS="$(CELL_LIBS)" PYTHON=$(PYTHON) bash tests/cell_account/run.sh
+
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
 place: tile-place top-place
