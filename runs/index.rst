@@ -153,3 +153,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 14,593 (top's own cells), 10,947 (tile)
      - ``release-1.0.rst``
+   * - size-1
+     - both
+     - synthesis at SS, flat and grouped by module, cells by unit and by
+       tile stage, no layout
+     - -84 (tile), +6 (top), synthesis estimate
+     -
+     -
+     -
+     -
+     - 8,254 (tile), 8,695 (top's own cells)
+     - ``size-1.rst``
