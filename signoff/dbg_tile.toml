@@ -40,3 +40,9 @@ reason = "flops become SDFH after the floorplan and are stitched into the RTL's 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer or clock mux for test_mode to bypass; the port keeps the tile's test pins those of the top"
+
+# the specification's cycles through the tile, one pixel at a time
+[[extra_bench]]
+top = "tile_latency_tb"
+files = ["model/dbg_model_pkg.sv", "tb/dbg_tb_pkg.sv", "tests/latency/tile_latency_tb.sv"]
+plusargs = ["+seed=1"]
