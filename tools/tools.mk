@@ -1,6 +1,8 @@
 SYNTHESIS_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 SIMULATOR ?= poppy
+# a bench run: top, file list, plusargs
+SIMULATE ?= bash tools/bench_sim.sh
 EQUIVALENCE_TOOL ?= eqcheck
 
 # steps that the layout stages hand to the layout tool's own commands
