@@ -26,9 +26,6 @@ set die_width [snap [expr {$strip_aspect * $die_height}] $site_width]
 set center_width [expr {$die_width - 2 * $strip_west_margin - 8 * $tile_width - 8 * $strip_channel}]
 puts [format "floorplan: die %.3f x %.3f um, tiles %.3f x %.3f um, center %.3f um wide" \
   $die_width $die_height $tile_width $tile_height $center_width]
-if {$center_width < 160.0} {
-  error "floorplan: the center is [format %.1f $center_width] um wide, too narrow for the bank SRAMs"
-}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $site_width $edge_margin [expr {$die_width - $site_width}] [expr {$edge_margin + $tile_height}]] \
   -site $site
@@ -53,6 +50,31 @@ foreach name $tiles index {0 1 2 3 4 5 6 7} {
   }
   place_macro -macro_name $name -location [list [snap $x $site_width] $edge_margin] -orientation $orient
 }
+
+# wires over each inner tile on M6: the three outer tiles' own signals and one broadcast bus, held to
+# half of the M6 tracks that the power straps (two of 0.288 um with 0.096 between, every 5.4 um) leave
+set tile_signals 0
+set broadcast_signals 0
+foreach mterm [$tile_master getMTerms] {
+  set name [$mterm getName]
+  if {[$mterm getSigType] ne "SIGNAL" || $name eq "clk" || [string match scan_* $name] || $name eq "test_mode"} {
+    continue
+  }
+  if {[string match bcast_* $name]} {
+    incr broadcast_signals
+  } else {
+    incr tile_signals
+  }
+}
+set crossing [expr {3 * $tile_signals + $broadcast_signals}]
+set m6_pitch [expr {[[[$db getTech] findLayer M6] getPitch] / 1000.0}]
+set free_tracks [expr {int($tile_height / $m6_pitch * (1.0 - (2 * 0.288 + 0.096 + 2 * $m6_pitch) / 5.4))}]
+puts [format "floorplan: %d signals cross each inner tile on M6, %.0f%% of its %d free tracks" \
+  $crossing [expr {100.0 * $crossing / $free_tracks}] $free_tracks]
+if {$crossing > $free_tracks / 2} {
+  error "floorplan: the wires over the inner tiles take more than half of the free M6 tracks"
+}
+
 set center_low [expr {$strip_west_margin + 4 * $tile_width + 4 * $strip_channel}]
 set center_high [expr {$die_width - $center_low}]
 set center_middle [expr {$die_width / 2}]
@@ -77,9 +99,16 @@ set bank_rams [lsort -dictionary [lmap inst [$block getInsts] {
 }]]
 set bank_master [$db findMaster fakeram_256x64]
 set bank_width [expr {[$bank_master getWidth] / 1000.0}]
-set pair_gap 6.0
+set bank_height [expr {[$bank_master getHeight] / 1000.0}]
+set pair_gap $strip_pair_gap
 set pair_width [expr {2 * $bank_width + $pair_gap}]
 set pair_space [expr {($center_high - $center_low - 4 * $pair_width) / 5}]
+if {$pair_space < $strip_pair_space - 0.5} {
+  error "floorplan: the center is [format %.1f [expr {$center_high - $center_low}]] um wide, too narrow for the bank row"
+}
+if {$bank_height + $setup_height + 40.0 > $tile_height} {
+  error "floorplan: the core is [format %.1f $tile_height] um high, too low for the bank and setup SRAMs and the logic between them"
+}
 foreach {west east} $bank_rams pair {0 1 2 3} {
   set x [expr {$center_low + $pair_space + $pair * ($pair_width + $pair_space)}]
   place_macro -macro_name $west -orientation MY -location [list [snap $x $site_width] $edge_margin]
