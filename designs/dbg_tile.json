@@ -8,6 +8,8 @@
     "rtl/tile/dbg_corner_eval.sv",
     "rtl/tile/dbg_cross_eval.sv",
     "rtl/tile/dbg_cross_operands.sv",
+    "rtl/tile/dbg_edge_unit.sv",
+    "rtl/tile/dbg_operand_hold.sv",
     "rtl/tile/dbg_packet_store.sv",
     "rtl/tile/dbg_pixel_sequencer.sv",
     "rtl/tile/dbg_tile.sv",

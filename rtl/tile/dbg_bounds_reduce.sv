@@ -1,35 +1,41 @@
 module dbg_bounds_reduce
   import dbg_pkg::*;
-(
-  input  logic                                   clk,
-  input  logic                                   rst,
-  input  logic                                   scan_en,
-  input  logic                                   slot_valid,
-  input  logic                                   slot_first,
-  input  logic                                   slot_final,
-  input  logic [LANE_BITS-1:0]                   corner_lane,
-  input  logic                                   corner_last,
-  input  logic                                   corner_full,
-  input  logic [3:0][2:0]                        corner_sign,
-  input  logic [3:0][60:0]                       corner_depth,
-  input  logic                                   gradient_x_negative,
-  input  logic                                   gradient_y_negative,
-  input  logic                                   corner_x_first,
-  input  logic [2:0]                             vertex_inside,
-  input  logic [2:0][60:0]                       vertex_depth,
-  input  logic [CROSS_EVALUATORS-1:0]            candidate_valid,
-  input  logic [CROSS_EVALUATORS-1:0][38:0]      candidate_low,
-  input  logic [CROSS_EVALUATORS-1:0][38:0]      candidate_high,
-  output logic                                   res_valid,
-  output logic [LANE_BITS-1:0]                   res_lane,
-  output logic                                   res_last,
-  output logic [UNORM_BITS-1:0]                  res_zmin,
-  output logic [UNORM_BITS-1:0]                  res_zmax
+#(
+  parameter int EVALUATORS = 1,
+  parameter int PICK_SLOT = 2
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+  input  logic                        slot_valid,
+  input  logic                        slot_first,
+  input  logic                        slot_final,
+  input  logic                        slot_plane,
+  input  logic [LANE_BITS-1:0]        corner_lane,
+  input  logic                        corner_last,
+  input  logic                        corner_full,
+  input  logic [3:0][2:0]             corner_sign,
+  input  logic [3:0][46:0]            corner_depth,
+  input  logic                        gradient_x_negative,
+  input  logic                        gradient_y_negative,
+  input  logic                        corner_x_first,
+  input  logic [2:0]                  vertex_inside,
+  input  logic [2:0][38:0]            vertex_depth,
+  input  logic [EVALUATORS-1:0]       candidate_valid,
+  input  logic [EVALUATORS-1:0][38:0] candidate_low,
+  input  logic [EVALUATORS-1:0][38:0] candidate_high,
+  output logic                        res_valid,
+  output logic [LANE_BITS-1:0]        res_lane,
+  output logic                        res_last,
+  output logic [UNORM_BITS-1:0]       res_zmin,
+  output logic [UNORM_BITS-1:0]       res_zmax
 );
 
-  localparam int TREE_LEVELS = (CROSS_EVALUATORS > 1) ? $clog2(CROSS_EVALUATORS) : 1;
+  localparam int TREE_LEVELS = (EVALUATORS > 1) ? $clog2(EVALUATORS) : 1;
   localparam int CROSS_STAGES = 5;
   localparam int ALIGN = CROSS_STAGES + TREE_LEVELS;
+  localparam int PLANE_STAGES = ALIGN - 1;
+  localparam int PARTIAL_PLANE = ALIGN - PICK_SLOT;
 
   // Candidates are compared after clamping to [0, 2^38] in Q.38 or to [0, 2^30]
   // in Q.30, and empty slots carry the top or the bottom of that range. The
@@ -37,10 +43,10 @@ module dbg_bounds_reduce
   localparam logic [38:0] CLAMP_TOP = 39'h40_0000_0000;
   localparam logic [38:0] EMPTY_LOW = 39'h00_4000_0000;
 
-  function automatic logic [38:0] clamp(input logic [60:0] value);
-    if (value[60]) begin
+  function automatic logic [38:0] clamp(input logic [46:0] value);
+    if (value[46]) begin
       return '0;
-    end else if ((value[59:39] != '0) || (value[38] && (value[37:0] != '0))) begin
+    end else if ((value[45:39] != '0) || (value[38] && (value[37:0] != '0))) begin
       return CLAMP_TOP;
     end else begin
       return value[38:0];
@@ -87,12 +93,14 @@ module dbg_bounds_reduce
   logic [ALIGN:0]                slot_pipe_valid;
   logic [ALIGN:0]                slot_pipe_first;
   logic [ALIGN:0]                slot_pipe_final;
+  logic [ALIGN:0]                slot_pipe_full;
   logic [ALIGN:0][LANE_BITS-1:0] slot_pipe_lane;
   logic [ALIGN:0]                slot_pipe_last;
 
   assign slot_pipe_valid[0] = slot_valid;
   assign slot_pipe_first[0] = slot_first;
   assign slot_pipe_final[0] = slot_final;
+  assign slot_pipe_full[0] = corner_full;
   assign slot_pipe_lane[0] = corner_lane;
   assign slot_pipe_last[0] = corner_last;
 
@@ -118,8 +126,28 @@ module dbg_bounds_reduce
     always_ff @(posedge slot_clk) begin
       slot_pipe_first[stage] <= slot_pipe_first[stage-1];
       slot_pipe_final[stage] <= slot_pipe_final[stage-1];
+      slot_pipe_full[stage] <= slot_pipe_full[stage-1];
       slot_pipe_lane[stage] <= slot_pipe_lane[stage-1];
       slot_pipe_last[stage] <= slot_pipe_last[stage-1];
+    end
+  end
+
+  // Plane candidates: a full pixel's corners are picked in its only slot and
+  // delayed to the end, and a partial pixel's corners and vertices in slot
+  // PICK_SLOT, which brings them to the end of its first slot with less delay.
+  logic [PLANE_STAGES:0] plane_valid;
+  logic [PLANE_STAGES:0] plane_full;
+
+  assign plane_valid[0] = slot_plane;
+  assign plane_full[0] = corner_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plane_valid[PLANE_STAGES:1] <= '0;
+      plane_full[PLANE_STAGES:1] <= '0;
+    end else begin
+      plane_valid[PLANE_STAGES:1] <= plane_valid[PLANE_STAGES-1:0];
+      plane_full[PLANE_STAGES:1] <= plane_full[PLANE_STAGES-1:0];
     end
   end
 
@@ -141,42 +169,42 @@ module dbg_bounds_reduce
   assign order_far = order_lowest ^ (corner_x_first ? 2'b10 : 2'b01);
   assign order_highest = order_lowest ^ 2'b11;
 
+  logic [1:0] low_corner;
+  logic [1:0] high_corner;
+
   always_comb begin
     if (corner_inside[order_lowest]) begin
-      pick_low = clamp(corner_depth[order_lowest]);
+      low_corner = order_lowest;
     end else if (corner_inside[order_near]) begin
-      pick_low = clamp(corner_depth[order_near]);
+      low_corner = order_near;
     end else if (corner_inside[order_far]) begin
-      pick_low = clamp(corner_depth[order_far]);
-    end else if (corner_inside[order_highest]) begin
-      pick_low = clamp(corner_depth[order_highest]);
+      low_corner = order_far;
     end else begin
-      pick_low = CLAMP_TOP;
+      low_corner = order_highest;
     end
 
     if (corner_inside[order_highest]) begin
-      pick_high = clamp(corner_depth[order_highest]);
+      high_corner = order_highest;
     end else if (corner_inside[order_far]) begin
-      pick_high = clamp(corner_depth[order_far]);
+      high_corner = order_far;
     end else if (corner_inside[order_near]) begin
-      pick_high = clamp(corner_depth[order_near]);
-    end else if (corner_inside[order_lowest]) begin
-      pick_high = clamp(corner_depth[order_lowest]);
+      high_corner = order_near;
     end else begin
-      pick_high = '0;
+      high_corner = order_lowest;
     end
   end
 
+  assign pick_low = (corner_inside != '0) ? clamp(corner_depth[low_corner]) : CLAMP_TOP;
+  assign pick_high = (corner_inside != '0) ? clamp(corner_depth[high_corner]) : '0;
+
   // corner and vertex candidates
-  logic            pick_clk;
-  logic [38:0]     pick_corner_low;
-  logic [38:0]     pick_corner_high;
-  logic [2:0]      pick_vertex_used;
-  logic [2:0][38:0] pick_vertex;
+  logic        pick_clk;
+  logic [38:0] pick_corner_low;
+  logic [38:0] pick_corner_high;
 
   dbg_clock_gate u_pick_gate (
     .clk     (clk),
-    .enable  (slot_pipe_valid[0] && slot_pipe_first[0]),
+    .enable  (plane_valid[0]),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (pick_clk)
@@ -185,10 +213,6 @@ module dbg_bounds_reduce
   always_ff @(posedge pick_clk) begin
     pick_corner_low <= pick_low;
     pick_corner_high <= pick_high;
-    for (int vertex = 0; vertex < 3; vertex++) begin
-      pick_vertex_used[vertex] <= vertex_inside[vertex] && !corner_full;
-      pick_vertex[vertex] <= clamp(vertex_depth[vertex]);
-    end
   end
 
   logic        pair_clk;
@@ -200,13 +224,13 @@ module dbg_bounds_reduce
   logic [2:0][38:0] vertex_high;
 
   for (genvar vertex = 0; vertex < 3; vertex++) begin : g_vertex
-    assign vertex_low[vertex] = pick_vertex_used[vertex] ? pick_vertex[vertex] : CLAMP_TOP;
-    assign vertex_high[vertex] = pick_vertex_used[vertex] ? pick_vertex[vertex] : '0;
+    assign vertex_low[vertex] = (vertex_inside[vertex] && !plane_full[1]) ? vertex_depth[vertex] : CLAMP_TOP;
+    assign vertex_high[vertex] = (vertex_inside[vertex] && !plane_full[1]) ? vertex_depth[vertex] : '0;
   end
 
   dbg_clock_gate u_pair_gate (
     .clk     (clk),
-    .enable  (slot_pipe_valid[1] && slot_pipe_first[1]),
+    .enable  (plane_valid[1]),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (pair_clk)
@@ -225,7 +249,7 @@ module dbg_bounds_reduce
 
   dbg_clock_gate u_join_gate (
     .clk     (clk),
-    .enable  (slot_pipe_valid[2] && slot_pipe_first[2]),
+    .enable  (plane_valid[2]),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (join_clk)
@@ -243,7 +267,7 @@ module dbg_bounds_reduce
 
   dbg_clock_gate u_round_gate (
     .clk     (clk),
-    .enable  (slot_pipe_valid[3] && slot_pipe_first[3]),
+    .enable  (plane_valid[3]),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (round_clk)
@@ -259,7 +283,7 @@ module dbg_bounds_reduce
 
     dbg_clock_gate u_delay_gate (
       .clk     (clk),
-      .enable  (slot_pipe_valid[stage-1] && slot_pipe_first[stage-1]),
+      .enable  (plane_valid[stage-1] && (plane_full[stage-1] || stage <= PARTIAL_PLANE)),
       .rst     (rst),
       .test_en (scan_en),
       .gclk    (delay_clk)
@@ -272,17 +296,17 @@ module dbg_bounds_reduce
   end
 
   // crossing candidates, one tree level per cycle
-  logic [TREE_LEVELS:0][CROSS_EVALUATORS-1:0][38:0] tree_low;
-  logic [TREE_LEVELS:0][CROSS_EVALUATORS-1:0][38:0] tree_high;
+  logic [TREE_LEVELS:0][EVALUATORS-1:0][38:0] tree_low;
+  logic [TREE_LEVELS:0][EVALUATORS-1:0][38:0] tree_high;
 
-  for (genvar index = 0; index < CROSS_EVALUATORS; index++) begin : g_leaf
+  for (genvar index = 0; index < EVALUATORS; index++) begin : g_leaf
     assign tree_low[0][index] = candidate_valid[index] ? candidate_low[index] : EMPTY_LOW;
     assign tree_high[0][index] = candidate_valid[index] ? candidate_high[index] : '0;
   end
 
   for (genvar level = 1; level <= TREE_LEVELS; level++) begin : g_level
-    localparam int INPUTS = (CROSS_EVALUATORS + (1 << (level - 1)) - 1) >> (level - 1);
-    localparam int OUTPUTS = (CROSS_EVALUATORS + (1 << level) - 1) >> level;
+    localparam int INPUTS = (EVALUATORS + (1 << (level - 1)) - 1) >> (level - 1);
+    localparam int OUTPUTS = (EVALUATORS + (1 << level) - 1) >> level;
     logic level_clk;
 
     dbg_clock_gate u_level_gate (
@@ -293,7 +317,7 @@ module dbg_bounds_reduce
       .gclk    (level_clk)
     );
 
-    for (genvar index = 0; index < CROSS_EVALUATORS; index++) begin : g_node
+    for (genvar index = 0; index < EVALUATORS; index++) begin : g_node
       if (index < OUTPUTS && 2 * index + 1 < INPUTS) begin : g_pair
         always_ff @(posedge level_clk) begin
           tree_low[level][index] <= minimum(tree_low[level-1][2*index], tree_low[level-1][2*index+1]);
@@ -322,8 +346,10 @@ module dbg_bounds_reduce
   logic [LANE_BITS-1:0] done_lane;
   logic        done_last;
 
-  assign base_low = slot_pipe_first[ALIGN] ? 39'(plane_low[ALIGN]) : accumulate_low;
-  assign base_high = slot_pipe_first[ALIGN] ? 39'(plane_high[ALIGN]) : accumulate_high;
+  assign base_low = !slot_pipe_first[ALIGN] ? accumulate_low
+                  : slot_pipe_full[ALIGN] ? 39'(plane_low[ALIGN]) : 39'(plane_low[PARTIAL_PLANE]);
+  assign base_high = !slot_pipe_first[ALIGN] ? accumulate_high
+                   : slot_pipe_full[ALIGN] ? 39'(plane_high[ALIGN]) : 39'(plane_high[PARTIAL_PLANE]);
 
   dbg_clock_gate u_accumulate_gate (
     .clk     (clk),

@@ -8,19 +8,16 @@ module dbg_cross_eval
   input  logic                       scan_en,
   input  logic                       slot_valid,
   input  logic [2:0]                 slot_group,
-  input  logic [3:0][2:0][34:0]      corner_edge,
-  input  logic [2:0][RECIP_BITS-1:0] corner_recip_x,
-  input  logic [2:0][RECIP_BITS-1:0] corner_recip_y,
+  input  logic [2:0][2:0][31:0]      edge_value,
+  input  logic [2:0]                 edge_far_negative,
+  input  logic [2:0][RECIP_BITS-1:0] recip_x,
+  input  logic [2:0][RECIP_BITS-1:0] recip_y,
   input  logic [2:0][22:0]           product_dy,
   input  logic [2:0][22:0]           product_ndx,
   input  logic [GRAD_BITS-1:0]       product_gx,
   input  logic [GRAD_BITS-1:0]       product_gy,
   input  logic [2:0][2:0][31:0]      sum_edge,
   input  logic [2:0][46:0]           sum_depth,
-  input  logic [2:0][22:0]           sum_dy,
-  input  logic [2:0][22:0]           sum_ndx,
-  input  logic [GRAD_BITS-1:0]       sum_gx,
-  input  logic [GRAD_BITS-1:0]       sum_gy,
   output logic                       candidate_valid,
   output logic [38:0]                candidate_low,
   output logic [38:0]                candidate_high
@@ -42,43 +39,68 @@ module dbg_cross_eval
   endfunction
 
   // side a to b: top c00-c10, bottom c01-c11, left c00-c01, right c10-c11
-  function automatic int start_corner(input int side);
-    return (side == 1) ? 2 : (side == 3) ? 1 : 0;
+  function automatic logic [1:0] start_corner(input logic [1:0] side);
+    return (side == 2'd1) ? 2'd2 : (side == 2'd3) ? 2'd1 : 2'd0;
   endfunction
 
-  function automatic int end_corner(input int side);
-    return (side == 0) ? 1 : (side == 2) ? 2 : 3;
-  endfunction
-
-  // normalize stage, operands picked by a one-hot slot
+  // edge and side of the slot
   logic [STEPS-1:0]      slot_step;
-  logic [34:0]           start_value;
-  logic                  end_negative;
-  logic [RECIP_BITS-1:0] recip;
-  logic                  pair_used;
+  logic [2:0]            edge_select;
+  logic [1:0]            side;
+  logic                  slot_used;
+  logic [2:0][31:0]      corner_value;
+  logic                  far_negative;
+  logic [RECIP_BITS-1:0] edge_recip_x;
+  logic [RECIP_BITS-1:0] edge_recip_y;
 
   for (genvar step = 0; step < STEPS; step++) begin : g_slot_step
     assign slot_step[step] = (slot_group == 3'(step));
   end
 
   always_comb begin
-    start_value = '0;
-    end_negative = 1'b0;
-    recip = '0;
-    pair_used = 1'b0;
+    edge_select = '0;
+    side = '0;
+    slot_used = 1'b0;
     for (int step = 0; step < STEPS; step++) begin
       if (pair(step) < 12) begin
-        start_value = start_value | ({35{slot_step[step]}} & corner_edge[start_corner(pair_side(step))][pair_edge(step)]);
-        end_negative = end_negative | (slot_step[step] & corner_edge[end_corner(pair_side(step))][pair_edge(step)][34]);
-        recip = recip | ({RECIP_BITS{slot_step[step]}}
-                         & ((pair_side(step) >= 2) ? corner_recip_x[pair_edge(step)] : corner_recip_y[pair_edge(step)]));
-        pair_used = pair_used | slot_step[step];
+        edge_select[pair_edge(step)] = edge_select[pair_edge(step)] | slot_step[step];
+        side = side | ({2{slot_step[step]}} & 2'(pair_side(step)));
+        slot_used = slot_used | slot_step[step];
       end
     end
   end
 
+  always_comb begin
+    corner_value = '0;
+    far_negative = 1'b0;
+    edge_recip_x = '0;
+    edge_recip_y = '0;
+    for (int index = 0; index < 3; index++) begin
+      for (int corner = 0; corner < 3; corner++) begin
+        corner_value[corner] = corner_value[corner] | ({32{edge_select[index]}} & edge_value[corner][index]);
+      end
+      far_negative = far_negative | (edge_select[index] & edge_far_negative[index]);
+      edge_recip_x = edge_recip_x | ({RECIP_BITS{edge_select[index]}} & recip_x[index]);
+      edge_recip_y = edge_recip_y | ({RECIP_BITS{edge_select[index]}} & recip_y[index]);
+    end
+  end
+
+  // the edge crosses the side when exactly one end is negative
+  logic [3:0]            side_crossed;
+  logic                  pair_used;
+  logic [31:0]           start_value;
+  logic [RECIP_BITS-1:0] recip;
+
+  assign side_crossed[0] = corner_value[0][31] ^ corner_value[1][31];
+  assign side_crossed[1] = corner_value[2][31] ^ far_negative;
+  assign side_crossed[2] = corner_value[0][31] ^ corner_value[2][31];
+  assign side_crossed[3] = corner_value[1][31] ^ far_negative;
+
+  assign pair_used = slot_used && side_crossed[side];
+  assign start_value = corner_value[start_corner(side)];
+  assign recip = side[1] ? edge_recip_x : edge_recip_y;
+
   // |Ea| is taken as the ones' complement plus a correction that enters the product as an extra m term
-  logic        crossing;
   logic        negative;
   logic [29:0] ones;
   logic [4:0]  exponent;
@@ -90,8 +112,7 @@ module dbg_cross_eval
   logic        correction;
   logic [3:0]  correction_shift;
 
-  assign crossing = start_value[34] ^ end_negative;
-  assign negative = start_value[34];
+  assign negative = start_value[31];
   assign ones = start_value[29:0] ^ {30{negative}};
   assign exponent = recip[21:17];
   assign shift_right = exponent >= 5'd9;
@@ -104,7 +125,8 @@ module dbg_cross_eval
 
   logic             normal_valid;
   logic             normal_clk;
-  logic [STEPS-1:0] normal_step;
+  logic [2:0]       normal_edge;
+  logic [1:0]       normal_side;
   logic [16:0]      normal_distance;
   logic [16:0]      normal_recip;
   logic             normal_correction;
@@ -114,7 +136,7 @@ module dbg_cross_eval
     if (rst) begin
       normal_valid <= 1'b0;
     end else begin
-      normal_valid <= slot_valid && pair_used && crossing;
+      normal_valid <= slot_valid && pair_used;
     end
   end
 
@@ -127,7 +149,8 @@ module dbg_cross_eval
   );
 
   always_ff @(posedge normal_clk) begin
-    normal_step <= slot_step;
+    normal_edge <= edge_select;
+    normal_side <= side;
     normal_distance <= shifted;
     normal_recip <= recip[16:0];
     normal_correction <= correction;
@@ -137,7 +160,8 @@ module dbg_cross_eval
   // A' * m, split on m
   logic             scale_valid;
   logic             scale_clk;
-  logic [STEPS-1:0] scale_step;
+  logic [2:0]       scale_edge;
+  logic [1:0]       scale_side;
   logic [25:0]      scale_low;
   logic [24:0]      scale_high;
   logic [25:0]      extra_low;
@@ -163,7 +187,8 @@ module dbg_cross_eval
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_step <= normal_step;
+    scale_edge <= normal_edge;
+    scale_side <= normal_side;
     scale_low <= 26'(normal_distance) * 26'(normal_recip[8:0]) + extra_low;
     scale_high <= 25'(normal_distance) * 25'(normal_recip[16:9]) + extra_high;
   end
@@ -176,23 +201,22 @@ module dbg_cross_eval
   always_comb begin
     step_first = '0;
     step_second = '0;
-    gradient = '0;
-    for (int step = 0; step < STEPS; step++) begin
-      if (pair_side(step) >= 2) begin
-        step_first = step_first | ({23{scale_step[step]}} & product_ndx[(pair_edge(step) + 1) % 3]);
-        step_second = step_second | ({23{scale_step[step]}} & product_ndx[(pair_edge(step) + 2) % 3]);
-        gradient = gradient | ({GRAD_BITS{scale_step[step]}} & product_gy);
+    for (int index = 0; index < 3; index++) begin
+      if (scale_side[1]) begin
+        step_first = step_first | ({23{scale_edge[index]}} & product_ndx[(index + 1) % 3]);
+        step_second = step_second | ({23{scale_edge[index]}} & product_ndx[(index + 2) % 3]);
       end else begin
-        step_first = step_first | ({23{scale_step[step]}} & product_dy[(pair_edge(step) + 1) % 3]);
-        step_second = step_second | ({23{scale_step[step]}} & product_dy[(pair_edge(step) + 2) % 3]);
-        gradient = gradient | ({GRAD_BITS{scale_step[step]}} & product_gx);
+        step_first = step_first | ({23{scale_edge[index]}} & product_dy[(index + 1) % 3]);
+        step_second = step_second | ({23{scale_edge[index]}} & product_dy[(index + 2) % 3]);
       end
     end
+    gradient = scale_side[1] ? product_gy : product_gx;
   end
 
   logic                 parameter_valid;
   logic                 parameter_clk;
-  logic [STEPS-1:0]     parameter_step;
+  logic [2:0]           parameter_edge;
+  logic [1:0]           parameter_side;
   logic [16:0]          parameter_t;
   logic [22:0]          parameter_first;
   logic [22:0]          parameter_second;
@@ -220,42 +244,30 @@ module dbg_cross_eval
   );
 
   always_ff @(posedge parameter_clk) begin
-    parameter_step <= scale_step;
+    parameter_edge <= scale_edge;
+    parameter_side <= scale_side;
     parameter_t <= (quotient[16] && (quotient[15:0] != '0)) ? 17'h10000 : quotient;
     parameter_first <= step_first;
     parameter_second <= step_second;
     parameter_gradient <= gradient;
   end
 
-  // operands of the step, picked a stage ahead of the sums
-  logic [31:0]          select_edge_first;
-  logic [31:0]          select_edge_second;
-  logic [46:0]          select_start_depth;
-  logic [22:0]          select_step_first;
-  logic [22:0]          select_step_second;
-  logic [GRAD_BITS-1:0] select_gradient;
+  // edge values and depth at the start corner, picked a stage ahead of the sums
+  logic [31:0] select_edge_first;
+  logic [31:0] select_edge_second;
+  logic [46:0] select_start_depth;
+  logic [1:0]  parameter_corner;
+
+  assign parameter_corner = start_corner(parameter_side);
 
   always_comb begin
     select_edge_first = '0;
     select_edge_second = '0;
-    select_start_depth = '0;
-    select_step_first = '0;
-    select_step_second = '0;
-    select_gradient = '0;
-    for (int step = 0; step < STEPS; step++) begin
-      select_edge_first = select_edge_first | ({32{parameter_step[step]}} & sum_edge[start_corner(pair_side(step))][(pair_edge(step) + 1) % 3]);
-      select_edge_second = select_edge_second | ({32{parameter_step[step]}} & sum_edge[start_corner(pair_side(step))][(pair_edge(step) + 2) % 3]);
-      select_start_depth = select_start_depth | ({47{parameter_step[step]}} & sum_depth[start_corner(pair_side(step))]);
-      if (pair_side(step) >= 2) begin
-        select_step_first = select_step_first | ({23{parameter_step[step]}} & sum_ndx[(pair_edge(step) + 1) % 3]);
-        select_step_second = select_step_second | ({23{parameter_step[step]}} & sum_ndx[(pair_edge(step) + 2) % 3]);
-        select_gradient = select_gradient | ({GRAD_BITS{parameter_step[step]}} & sum_gy);
-      end else begin
-        select_step_first = select_step_first | ({23{parameter_step[step]}} & sum_dy[(pair_edge(step) + 1) % 3]);
-        select_step_second = select_step_second | ({23{parameter_step[step]}} & sum_dy[(pair_edge(step) + 2) % 3]);
-        select_gradient = select_gradient | ({GRAD_BITS{parameter_step[step]}} & sum_gx);
-      end
+    for (int index = 0; index < 3; index++) begin
+      select_edge_first = select_edge_first | ({32{parameter_edge[index]}} & sum_edge[parameter_corner][(index + 1) % 3]);
+      select_edge_second = select_edge_second | ({32{parameter_edge[index]}} & sum_edge[parameter_corner][(index + 2) % 3]);
     end
+    select_start_depth = sum_depth[parameter_corner];
   end
 
   // products with T, split on T
@@ -294,9 +306,9 @@ module dbg_cross_eval
     edge_first <= select_edge_first;
     edge_second <= select_edge_second;
     start_depth <= select_start_depth;
-    sum_step_first <= select_step_first;
-    sum_step_second <= select_step_second;
-    sum_gradient <= select_gradient;
+    sum_step_first <= parameter_first;
+    sum_step_second <= parameter_second;
+    sum_gradient <= parameter_gradient;
     first_low <= 32'($signed(parameter_first)) * 32'($signed({1'b0, parameter_t[8:0]}));
     first_high <= 31'($signed(parameter_first)) * 31'($signed({1'b0, parameter_t[16:9]}));
     second_low <= 32'($signed(parameter_second)) * 32'($signed({1'b0, parameter_t[8:0]}));

@@ -1,6 +1,8 @@
 module dbg_pixel_sequencer
   import dbg_pkg::*;
-(
+#(
+  parameter int PLANE_VERTICES = 2
+) (
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        scan_en,
@@ -22,6 +24,7 @@ module dbg_pixel_sequencer
   output logic                        pixel_full,
   output logic [LANE_BITS-1:0]        pixel_lane,
   output logic                        pixel_last,
+  output logic [2:0]                  partial_phase,
   output logic [2:0][22:0]            edge_dy,
   output logic [2:0][22:0]            edge_ndx,
   output logic [2:0][22:0]            offset_x,
@@ -114,6 +117,10 @@ module dbg_pixel_sequencer
   logic [2:0][COORD_BITS-1:0] vertex_y;
   logic [COORD_BITS-1:0]      corner_x;
   logic [COORD_BITS-1:0]      corner_y;
+  logic [22:0]                origin_x;
+  logic [22:0]                origin_y;
+  logic [2:1][22:0]           far_x;
+  logic [2:1][22:0]           far_y;
 
   assign vertex_x[0] = read_data[P_X0 +: COORD_BITS];
   assign vertex_y[0] = read_data[P_Y0 +: COORD_BITS];
@@ -123,8 +130,10 @@ module dbg_pixel_sequencer
   assign vertex_y[2] = read_data[P_Y2 +: COORD_BITS];
   assign corner_x = {read_x, 8'd0};
   assign corner_y = {read_y, 8'd0};
+  assign offset_x = {far_x, origin_x};
+  assign offset_y = {far_y, origin_y};
 
-  // copy to the pipeline
+  // copy to the pipeline; a partial pixel stays for PARTIAL_CYCLES cycles
   always_ff @(posedge clk) begin
     if (rst) begin
       pixel_valid <= 1'b0;
@@ -145,8 +154,10 @@ module dbg_pixel_sequencer
     for (int index = 0; index < 3; index++) begin
       edge_dy[index] <= {1'b0, vertex_y[(index + 1) % 3]} - {1'b0, vertex_y[index]};
       edge_ndx[index] <= {1'b0, vertex_x[index]} - {1'b0, vertex_x[(index + 1) % 3]};
-      offset_x[index] <= {1'b0, corner_x} - {1'b0, vertex_x[index]};
-      offset_y[index] <= {1'b0, corner_y} - {1'b0, vertex_y[index]};
+    end
+    for (int index = 1; index < 3; index++) begin
+      far_x[index] <= {1'b0, corner_x} - {1'b0, vertex_x[index]};
+      far_y[index] <= {1'b0, corner_y} - {1'b0, vertex_y[index]};
     end
     plane_z0 <= read_data[P_Z0 +: Z0_BITS];
     plane_gx <= read_data[P_GX +: GRAD_BITS];
@@ -160,6 +171,46 @@ module dbg_pixel_sequencer
     pixel_full <= read_full;
     pixel_lane <= read_lane;
     pixel_last <= read_last;
+  end
+
+  // After the first cycle of a partial pixel the plane products take the vertices,
+  // so the offset from vertex 0 moves on to vertex 1 and, with PLANE_VERTICES = 2,
+  // to vertex 2.
+  logic [2:1] phase_delay;
+  logic       origin_clk;
+  logic       origin_far;
+
+  assign partial_phase = {phase_delay, pixel_valid && !pixel_full};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_delay <= '0;
+    end else begin
+      phase_delay <= partial_phase[1:0];
+    end
+  end
+
+  assign origin_far = (PLANE_VERTICES == 2) && partial_phase[1];
+
+  dbg_clock_gate u_origin_gate (
+    .clk     (clk),
+    .enable  (read_pixel || partial_phase[0] || origin_far),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (origin_clk)
+  );
+
+  always_ff @(posedge origin_clk) begin
+    if (read_pixel) begin
+      origin_x <= {1'b0, corner_x} - {1'b0, vertex_x[0]};
+      origin_y <= {1'b0, corner_y} - {1'b0, vertex_y[0]};
+    end else if (partial_phase[0]) begin
+      origin_x <= 23'(-$signed(edge_ndx[0]));
+      origin_y <= edge_dy[0];
+    end else begin
+      origin_x <= edge_ndx[2];
+      origin_y <= 23'(-$signed(edge_dy[2]));
+    end
   end
 
 endmodule

@@ -34,6 +34,18 @@ module dbg_tile
 
   localparam int RECORD_BITS = 2 + ENTRY_BITS + 28 + 1 + LANE_BITS + 1;
 
+  // Slot s takes the pairs of edges up to (s N + N - 1) / 4, so edge 2 is needed in
+  // slot 1 from N = 5 on, and a second pair of edge products takes edge 1 with edge 0.
+  localparam int EDGE_PAIRS = (CROSS_EVALUATORS > 4) ? 2 : 1;
+  localparam int EDGE_CYCLES = (3 + EDGE_PAIRS - 1) / EDGE_PAIRS;
+
+  // the plane products take vertex 2 only if the next pixel leaves them a second cycle
+  localparam int PLANE_VERTICES = (PARTIAL_CYCLES > 2) ? 2 : 1;
+
+  if (CROSS_EVALUATORS < 2 || CROSS_EVALUATORS > 6) begin : g_range
+    $error("dbg_tile takes CROSS_EVALUATORS of 2 to 6");
+  end
+
   // chains are stitched after placement
   assign scan_out = '0;
 
@@ -128,6 +140,7 @@ module dbg_tile
   logic                       pixel_full;
   logic [LANE_BITS-1:0]       pixel_lane;
   logic                       pixel_last;
+  logic [2:0]                 partial_phase;
   logic [2:0][22:0]           edge_dy;
   logic [2:0][22:0]           edge_ndx;
   logic [2:0][22:0]           offset_x;
@@ -138,7 +151,9 @@ module dbg_tile
   logic [2:0][RECIP_BITS-1:0] recip_x;
   logic [2:0][RECIP_BITS-1:0] recip_y;
 
-  dbg_pixel_sequencer u_sequencer (
+  dbg_pixel_sequencer #(
+    .PLANE_VERTICES (PLANE_VERTICES)
+  ) u_sequencer (
     .clk           (clk),
     .rst           (tile_rst),
     .scan_en       (scan_en),
@@ -160,6 +175,7 @@ module dbg_tile
     .pixel_full    (pixel_full),
     .pixel_lane    (pixel_lane),
     .pixel_last    (pixel_last),
+    .partial_phase (partial_phase),
     .edge_dy       (edge_dy),
     .edge_ndx      (edge_ndx),
     .offset_x      (offset_x),
@@ -171,118 +187,134 @@ module dbg_tile
     .recip_y       (recip_y)
   );
 
-  // corners
-  logic [60:0]                depth_sum_a;
-  logic [60:0]                depth_sum_b;
-  logic                       corner_valid;
-  logic                       corner_full;
-  logic [LANE_BITS-1:0]       corner_lane;
-  logic                       corner_last;
-  logic [3:0][2:0][34:0]      corner_edge;
-  logic [3:0][60:0]           corner_depth;
-  logic [2:0][22:0]           corner_dy;
-  logic [2:0][22:0]           corner_ndx;
-  logic [GRAD_BITS-1:0]       corner_gx;
-  logic [GRAD_BITS-1:0]       corner_gy;
-  logic                       corner_x_first;
-  logic [2:0][RECIP_BITS-1:0] corner_recip_x;
-  logic [2:0][RECIP_BITS-1:0] corner_recip_y;
-  logic                       slot_valid;
-  logic [2:0]                 slot_group;
-  logic                       slot_first;
-  logic                       slot_final;
+  // plane at the corners, and at the vertices after a partial pixel
+  logic [60:0]          plane_sum;
+  logic [2:1]           plane_vertex;
+  logic                 corner_valid;
+  logic                 corner_full;
+  logic [LANE_BITS-1:0] corner_lane;
+  logic                 corner_last;
+  logic [3:0][46:0]     corner_depth;
+  logic                 corner_gx_negative;
+  logic                 corner_gy_negative;
+  logic                 corner_x_first;
+  logic                 slot_valid;
+  logic [2:0]           slot_group;
+  logic                 slot_first;
+  logic                 slot_final;
+  logic                 slot_plane;
 
-  dbg_corner_eval u_corner (
-    .clk            (clk),
-    .rst            (tile_rst),
-    .scan_en        (scan_en),
-    .pixel_valid    (pixel_valid),
-    .pixel_full     (pixel_full),
-    .pixel_lane     (pixel_lane),
-    .pixel_last     (pixel_last),
-    .edge_dy        (edge_dy),
-    .edge_ndx       (edge_ndx),
-    .offset_x       (offset_x),
-    .offset_y       (offset_y),
-    .plane_z0       (plane_z0),
-    .plane_gx       (plane_gx),
-    .plane_gy       (plane_gy),
-    .recip_x        (recip_x),
-    .recip_y        (recip_y),
-    .depth_sum_a    (depth_sum_a),
-    .depth_sum_b    (depth_sum_b),
-    .corner_valid   (corner_valid),
-    .corner_full    (corner_full),
-    .corner_lane    (corner_lane),
-    .corner_last    (corner_last),
-    .corner_edge    (corner_edge),
-    .corner_depth   (corner_depth),
-    .corner_dy      (corner_dy),
-    .corner_ndx     (corner_ndx),
-    .corner_gx      (corner_gx),
-    .corner_gy      (corner_gy),
-    .corner_x_first (corner_x_first),
-    .corner_recip_x (corner_recip_x),
-    .corner_recip_y (corner_recip_y),
-    .slot_valid     (slot_valid),
-    .slot_group     (slot_group),
-    .slot_first     (slot_first),
-    .slot_final     (slot_final)
+  dbg_corner_eval #(
+    .PLANE_VERTICES (PLANE_VERTICES),
+    .PICK_SLOT      (EDGE_CYCLES - 1)
+  ) u_corner (
+    .clk                (clk),
+    .rst                (tile_rst),
+    .scan_en            (scan_en),
+    .pixel_valid        (pixel_valid),
+    .pixel_full         (pixel_full),
+    .pixel_lane         (pixel_lane),
+    .pixel_last         (pixel_last),
+    .partial_phase      (partial_phase),
+    .origin_x           (offset_x[0]),
+    .origin_y           (offset_y[0]),
+    .plane_z0           (plane_z0),
+    .plane_gx           (plane_gx),
+    .plane_gy           (plane_gy),
+    .plane_sum          (plane_sum),
+    .plane_vertex       (plane_vertex),
+    .corner_valid       (corner_valid),
+    .corner_full        (corner_full),
+    .corner_lane        (corner_lane),
+    .corner_last        (corner_last),
+    .corner_depth       (corner_depth),
+    .corner_gx_negative (corner_gx_negative),
+    .corner_gy_negative (corner_gy_negative),
+    .corner_x_first     (corner_x_first),
+    .slot_valid         (slot_valid),
+    .slot_group         (slot_group),
+    .slot_first         (slot_first),
+    .slot_final         (slot_final),
+    .slot_plane         (slot_plane)
+  );
+
+  // edges of a partial pixel
+  logic [2:0][2:0][31:0] edge_value;
+  logic [2:0]            edge_far_negative;
+
+  dbg_edge_unit #(
+    .EDGE_PAIRS (EDGE_PAIRS)
+  ) u_edge (
+    .clk               (clk),
+    .rst               (tile_rst),
+    .scan_en           (scan_en),
+    .partial_phase     (partial_phase),
+    .edge_dy           (edge_dy),
+    .edge_ndx          (edge_ndx),
+    .offset_x          (offset_x),
+    .offset_y          (offset_y),
+    .edge_value        (edge_value),
+    .edge_far_negative (edge_far_negative)
   );
 
   // vertices
   logic [2:0]       vertex_inside;
-  logic [2:0][60:0] vertex_depth;
+  logic [2:0][38:0] vertex_depth;
 
-  dbg_vertex_unit u_vertex (
+  dbg_vertex_unit #(
+    .PLANE_VERTICES (PLANE_VERTICES)
+  ) u_vertex (
     .clk           (clk),
     .rst           (tile_rst),
     .scan_en       (scan_en),
-    .pixel_valid   (pixel_valid),
+    .partial_phase (partial_phase[1:0]),
     .offset_x      (offset_x),
     .offset_y      (offset_y),
     .plane_z0      (plane_z0),
     .plane_gx      (plane_gx),
     .plane_gy      (plane_gy),
-    .depth_sum_a   (depth_sum_a),
-    .depth_sum_b   (depth_sum_b),
+    .plane_sum     (plane_sum),
+    .plane_vertex  (plane_vertex),
+    .corner_start  (corner_valid && !corner_full),
+    .corner_origin (corner_depth[0]),
     .vertex_inside (vertex_inside),
     .vertex_depth  (vertex_depth)
   );
 
-  // operands of the later crossing stages
-  logic [2:0][22:0]      product_dy;
-  logic [2:0][22:0]      product_ndx;
-  logic [GRAD_BITS-1:0]  product_gx;
-  logic [GRAD_BITS-1:0]  product_gy;
-  logic [2:0][2:0][31:0] sum_edge;
-  logic [2:0][46:0]      sum_depth;
-  logic [2:0][22:0]      sum_dy;
-  logic [2:0][22:0]      sum_ndx;
-  logic [GRAD_BITS-1:0]  sum_gx;
-  logic [GRAD_BITS-1:0]  sum_gy;
+  // operands of the crossing stages
+  logic [2:0][RECIP_BITS-1:0] hold_recip_x;
+  logic [2:0][RECIP_BITS-1:0] hold_recip_y;
+  logic [2:0][22:0]           product_dy;
+  logic [2:0][22:0]           product_ndx;
+  logic [GRAD_BITS-1:0]       product_gx;
+  logic [GRAD_BITS-1:0]       product_gy;
+  logic [2:0][2:0][31:0]      sum_edge;
+  logic [2:0][46:0]           sum_depth;
 
-  dbg_cross_operands u_operands (
-    .clk          (clk),
-    .rst          (tile_rst),
-    .scan_en      (scan_en),
-    .start        (corner_valid && !corner_full),
-    .corner_edge  (corner_edge),
-    .corner_depth (corner_depth),
-    .corner_dy    (corner_dy),
-    .corner_ndx   (corner_ndx),
-    .corner_gx    (corner_gx),
-    .corner_gy    (corner_gy),
-    .product_dy   (product_dy),
-    .product_ndx  (product_ndx),
-    .product_gx   (product_gx),
-    .product_gy   (product_gy),
-    .sum_edge     (sum_edge),
-    .sum_depth    (sum_depth),
-    .sum_dy       (sum_dy),
-    .sum_ndx      (sum_ndx),
-    .sum_gx       (sum_gx),
-    .sum_gy       (sum_gy)
+  dbg_cross_operands #(
+    .EDGE_CYCLES (EDGE_CYCLES)
+  ) u_operands (
+    .clk           (clk),
+    .rst           (tile_rst),
+    .scan_en       (scan_en),
+    .partial_start (partial_phase[0]),
+    .corner_start  (corner_valid && !corner_full),
+    .edge_dy       (edge_dy),
+    .edge_ndx      (edge_ndx),
+    .plane_gx      (plane_gx),
+    .plane_gy      (plane_gy),
+    .recip_x       (recip_x),
+    .recip_y       (recip_y),
+    .edge_value    (edge_value),
+    .corner_depth  (corner_depth),
+    .hold_recip_x  (hold_recip_x),
+    .hold_recip_y  (hold_recip_y),
+    .product_dy    (product_dy),
+    .product_ndx   (product_ndx),
+    .product_gx    (product_gx),
+    .product_gy    (product_gy),
+    .sum_edge      (sum_edge),
+    .sum_depth     (sum_depth)
   );
 
   // crossing evaluators
@@ -294,53 +326,55 @@ module dbg_tile
     dbg_cross_eval #(
       .INDEX (index)
     ) u_cross (
-      .clk             (clk),
-      .rst             (tile_rst),
-      .scan_en         (scan_en),
-      .slot_valid      (slot_valid && !corner_full),
-      .slot_group      (slot_group),
-      .corner_edge     (corner_edge),
-      .corner_recip_x  (corner_recip_x),
-      .corner_recip_y  (corner_recip_y),
-      .product_dy      (product_dy),
-      .product_ndx     (product_ndx),
-      .product_gx      (product_gx),
-      .product_gy      (product_gy),
-      .sum_edge        (sum_edge),
-      .sum_depth       (sum_depth),
-      .sum_dy          (sum_dy),
-      .sum_ndx         (sum_ndx),
-      .sum_gx          (sum_gx),
-      .sum_gy          (sum_gy),
-      .candidate_valid (candidate_valid[index]),
-      .candidate_low   (candidate_low[index]),
-      .candidate_high  (candidate_high[index])
+      .clk               (clk),
+      .rst               (tile_rst),
+      .scan_en           (scan_en),
+      .slot_valid        (slot_valid && !corner_full),
+      .slot_group        (slot_group),
+      .edge_value        (edge_value),
+      .edge_far_negative (edge_far_negative),
+      .recip_x           (hold_recip_x),
+      .recip_y           (hold_recip_y),
+      .product_dy        (product_dy),
+      .product_ndx       (product_ndx),
+      .product_gx        (product_gx),
+      .product_gy        (product_gy),
+      .sum_edge          (sum_edge),
+      .sum_depth         (sum_depth),
+      .candidate_valid   (candidate_valid[index]),
+      .candidate_low     (candidate_low[index]),
+      .candidate_high    (candidate_high[index])
     );
   end
 
   // reduction and result register
   logic [3:0][2:0] corner_sign;
 
-  for (genvar corner = 0; corner < 4; corner++) begin : g_sign
-    for (genvar index = 0; index < 3; index++) begin : g_edge
-      assign corner_sign[corner][index] = corner_edge[corner][index][34];
-    end
+  for (genvar index = 0; index < 3; index++) begin : g_sign
+    assign corner_sign[0][index] = edge_value[0][index][31];
+    assign corner_sign[1][index] = edge_value[1][index][31];
+    assign corner_sign[2][index] = edge_value[2][index][31];
+    assign corner_sign[3][index] = edge_far_negative[index];
   end
 
-  dbg_bounds_reduce u_reduce (
+  dbg_bounds_reduce #(
+    .EVALUATORS (CROSS_EVALUATORS),
+    .PICK_SLOT  (EDGE_CYCLES - 1)
+  ) u_reduce (
     .clk                 (clk),
     .rst                 (tile_rst),
     .scan_en             (scan_en),
     .slot_valid          (slot_valid),
     .slot_first          (slot_first),
     .slot_final          (slot_final),
+    .slot_plane          (slot_plane),
     .corner_lane         (corner_lane),
     .corner_last         (corner_last),
     .corner_full         (corner_full),
     .corner_sign         (corner_sign),
     .corner_depth        (corner_depth),
-    .gradient_x_negative (corner_gx[GRAD_BITS-1]),
-    .gradient_y_negative (corner_gy[GRAD_BITS-1]),
+    .gradient_x_negative (corner_gx_negative),
+    .gradient_y_negative (corner_gy_negative),
     .corner_x_first      (corner_x_first),
     .vertex_inside       (vertex_inside),
     .vertex_depth        (vertex_depth),

@@ -1,121 +1,130 @@
 module dbg_vertex_unit
   import dbg_pkg::*;
-(
+#(
+  parameter int PLANE_VERTICES = 2
+) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
-  input  logic                 pixel_valid,
+  input  logic [1:0]           partial_phase,
   input  logic [2:0][22:0]     offset_x,
   input  logic [2:0][22:0]     offset_y,
   input  logic [Z0_BITS-1:0]   plane_z0,
   input  logic [GRAD_BITS-1:0] plane_gx,
   input  logic [GRAD_BITS-1:0] plane_gy,
-  input  logic [60:0]          depth_sum_a,
-  input  logic [60:0]          depth_sum_b,
+  input  logic [60:0]          plane_sum,
+  input  logic [2:1]           plane_vertex,
+  input  logic                 corner_start,
+  input  logic [46:0]          corner_origin,
   output logic [2:0]           vertex_inside,
-  output logic [2:0][60:0]     vertex_depth
+  output logic [2:0][38:0]     vertex_depth
 );
 
-  // offsets from the pixel corner; the products are needed only when they are 0 to 256
-  logic [2:0][22:0] vertex_offset_x;
-  logic [2:0][22:0] vertex_offset_y;
-  logic [2:0]       in_pixel;
+  // same clamp as the reduction, to [0, 2^38] in Q.38
+  function automatic logic [38:0] clamp(input logic [60:0] value);
+    if (value[60]) begin
+      return '0;
+    end else if ((value[59:39] != '0) || (value[38] && (value[37:0] != '0))) begin
+      return 39'h40_0000_0000;
+    end else begin
+      return value[38:0];
+    end
+  endfunction
+
+  // Inside tests and vertex 0, which lies on the plane's origin. The offset of
+  // vertex 0 is there only in the pixel's first cycle, and the reduction reads
+  // these with the other vertices, after the next partial pixel's first cycle.
+  logic [2:0]  in_pixel;
+  logic [38:0] origin_plane;
+  logic [38:0] origin_depth;
 
   for (genvar index = 0; index < 3; index++) begin : g_inside
-    assign vertex_offset_x[index] = 23'(-$signed(offset_x[index]));
-    assign vertex_offset_y[index] = 23'(-$signed(offset_y[index]));
-    assign in_pixel[index] = !vertex_offset_x[index][22] && ($signed(vertex_offset_x[index]) <= 23'sd256)
-                        && !vertex_offset_y[index][22] && ($signed(vertex_offset_y[index]) <= 23'sd256);
+    assign in_pixel[index] = ($signed(offset_x[index]) <= 23'sd0) && ($signed(offset_x[index]) >= -23'sd256)
+                          && ($signed(offset_y[index]) <= 23'sd0) && ($signed(offset_y[index]) >= -23'sd256);
   end
 
-  // first stage: partial products for vertices 1 and 2
-  logic                 first_valid;
-  logic                 first_clk;
-  logic [2:1][39:0]     product_x_low;
-  logic [2:1][40:0]     product_x_high;
-  logic [2:1][39:0]     product_y_low;
-  logic [2:1][40:0]     product_y_high;
-  logic [2:0]           first_inside;
-  logic [Z0_BITS-1:0]   first_z0;
+  assign origin_plane = clamp(61'($signed(plane_z0)) <<< 8);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_valid <= 1'b0;
-    end else begin
-      first_valid <= pixel_valid;
-    end
-  end
-
-  dbg_clock_gate u_first_gate (
-    .clk     (clk),
-    .enable  (pixel_valid),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (first_clk)
+  dbg_operand_hold #(
+    .WIDTH (3 + 39),
+    .FIRST (0),
+    .LAST  (0),
+    .READ  (4)
+  ) u_origin (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .start    (partial_phase[0]),
+    .data_in  ({in_pixel, origin_plane}),
+    .data_out ({vertex_inside, origin_depth})
   );
 
-  always_ff @(posedge first_clk) begin
-    for (int index = 1; index < 3; index++) begin
-      product_x_low[index] <= 40'($signed(plane_gx)) * 40'($signed({1'b0, vertex_offset_x[index][3:0]}));
-      product_x_high[index] <= 41'($signed(plane_gx)) * 41'($signed({1'b0, vertex_offset_x[index][8:4]}));
-      product_y_low[index] <= 40'($signed(plane_gy)) * 40'($signed({1'b0, vertex_offset_y[index][3:0]}));
-      product_y_high[index] <= 41'($signed(plane_gy)) * 41'($signed({1'b0, vertex_offset_y[index][8:4]}));
+  assign vertex_depth[0] = origin_depth;
+
+  // vertices from the plane products, one and two cycles after the pixel
+  for (genvar index = 1; index <= PLANE_VERTICES; index++) begin : g_vertex
+    logic        vertex_clk;
+    logic [38:0] stored;
+
+    dbg_clock_gate u_vertex_gate (
+      .clk     (clk),
+      .enable  (plane_vertex[index]),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (vertex_clk)
+    );
+
+    always_ff @(posedge vertex_clk) begin
+      stored <= clamp(plane_sum);
     end
-    first_inside <= in_pixel;
-    first_z0 <= plane_z0;
+
+    assign vertex_depth[index] = stored;
   end
 
-  // second stage: depth change from c00
-  logic                 second_valid;
-  logic                 second_clk;
-  logic [2:1][45:0]     second_step;
-  logic [2:0]           second_inside;
-  logic [Z0_BITS-1:0]   second_z0;
+  // With PARTIAL_CYCLES = 2 the next pixel takes the plane products after vertex 1.
+  // Vertex 2 is then the plane at c00 plus gx and gy times its offsets of 0 to 256
+  // within the pixel, added to the corner depth, whose 47-bit saturation cannot move
+  // a sum of that size across the clamp.
+  if (PLANE_VERTICES == 1) begin : g_near
+    logic        near_clk;
+    logic        sum_clk;
+    logic [8:0]  near_x;
+    logic [8:0]  near_y;
+    logic [45:0] near_sum;
+    logic [47:0] near_depth;
+    logic [38:0] stored;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      second_valid <= 1'b0;
-    end else begin
-      second_valid <= first_valid;
+    assign near_x = 9'(-$signed(offset_x[2]));
+    assign near_y = 9'(-$signed(offset_y[2]));
+
+    dbg_clock_gate u_near_gate (
+      .clk     (clk),
+      .enable  (partial_phase[1]),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (near_clk)
+    );
+
+    always_ff @(posedge near_clk) begin
+      near_sum <= 46'($signed(plane_gx)) * 46'($signed({1'b0, near_x}))
+                + 46'($signed(plane_gy)) * 46'($signed({1'b0, near_y}));
     end
-  end
 
-  dbg_clock_gate u_second_gate (
-    .clk     (clk),
-    .enable  (first_valid),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (second_clk)
-  );
+    assign near_depth = 48'($signed(corner_origin)) + 48'($signed(near_sum));
 
-  always_ff @(posedge second_clk) begin
-    for (int index = 1; index < 3; index++) begin
-      second_step[index] <= 46'($signed(product_x_low[index]))
-                          + (46'($signed(product_x_high[index])) <<< 4)
-                          + 46'($signed(product_y_low[index]))
-                          + (46'($signed(product_y_high[index])) <<< 4);
+    dbg_clock_gate u_sum_gate (
+      .clk     (clk),
+      .enable  (corner_start),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      stored <= clamp(61'($signed(near_depth)));
     end
-    second_inside <= first_inside;
-    second_z0 <= first_z0;
-  end
 
-  // vertex depth; vertex 0 lies on the plane's origin
-  logic vertex_clk;
-
-  dbg_clock_gate u_vertex_gate (
-    .clk     (clk),
-    .enable  (second_valid),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (vertex_clk)
-  );
-
-  always_ff @(posedge vertex_clk) begin
-    vertex_depth[0] <= 61'($signed(second_z0)) <<< 8;
-    for (int index = 1; index < 3; index++) begin
-      vertex_depth[index] <= depth_sum_a + depth_sum_b + 61'($signed(second_step[index]));
-    end
-    vertex_inside <= second_inside;
+    assign vertex_depth[2] = stored;
   end
 
 endmodule
