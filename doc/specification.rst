@@ -52,7 +52,9 @@ the eight cache banks, the register file and the eight tile instances.
      - scan chains of the top's own flops
 
 The parameters stand in ``dbg_pkg``. The tile is instantiated without
-parameter overrides. N is set by the rule that the total cell count come
+parameter overrides. The tile holds exactly N crossing evaluators, its other
+shared units follow N as the Tile pipeline section gives, and it refuses an N
+outside 2 to 6 at elaboration. N is set by the rule that the total cell count come
 nearest 320,000: the first synthesis gave a tile of 71,844 cells at N = 4,
 63,373 at N = 3 and 55,521 at N = 2 (run record ``trial-synthesis``), so
 N = 2 is nearest, although every N overshoots. The first estimates, 36,000
@@ -276,6 +278,127 @@ A pixel with no candidate gives the empty range ``zmin = 2^24 - 1``,
 the range, so no bound is tighter than the exact minimum and maximum of the
 plane over the pixel's part of the triangle.
 
+Tile pipeline
+-------------
+
+The sequencer reads a pixel's packet from the packet store in the packet-read stage and registers
+what the pipeline needs: the edge steps ``dy_i`` and ``x_i - x_(i+1)``, the offsets ``Xs - x_i``
+and ``Ys - y_i`` of the corner ``c00`` from the three vertices, the plane and the reciprocals. No
+later stage reads the store. A full pixel leaves the pixel registers after one cycle. A partial
+pixel holds them for ``PARTIAL_CYCLES`` cycles, because the next pixel is issued only then, and
+the tile shares its arithmetic over those cycles.
+
+Plane and edge products
+^^^^^^^^^^^^^^^^^^^^^^^
+
+One pair of plane products (``gx`` and ``gy`` times a 23-bit offset) serves every pixel. In the
+first cycle of a pixel it takes ``Z(c00)``. In the cycles after a partial pixel's first cycle, in
+which the next pixel cannot yet use it, it takes the plane at the vertices::
+
+    Z(v_k) = z0 * 2^8 + gx * (x_k - x0) + gy * (y_k - y0)
+
+which equals the vertex value of candidate 2 exactly. The plane at vertex 0 is ``z0 * 2^8``.
+
+The edge values are needed only for partial pixels. One or two pairs of edge products take them
+while the partial pixel is held, so that edge ``e`` is in the corner stage by the slot that first
+reads it, ``floor(4 e / N)`` cycles after the pixel's first slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - edge product pairs
+     - edges in cycles 0, 1, 2 of the partial pixel
+     - plane products in cycles 1, 2
+   * - 2 to 4
+     - 1
+     - edge 0, edge 1, edge 2
+     - vertex 1, vertex 2
+   * - 5
+     - 2
+     - edges 0 and 1, edge 2
+     - vertex 1, vertex 2
+   * - 6
+     - 2
+     - edges 0 and 1, edge 2
+     - vertex 1 (cycle 2 belongs to the next pixel)
+
+At N = 6 the next pixel can take the plane products in cycle 2, so vertex 2 is computed as
+``Z(c00) + gx * (x_2 - Xs) + gy * (y_2 - Ys)`` from two products of the gradients with the 9-bit
+offsets inside the pixel, added to the corner depth at ``c00``. Its value matters only when the
+vertex lies in the pixel, where both offsets are 0 to 256, and the 47-bit saturation of the corner
+depth cannot move a sum of that size across the clamp to ``[0, 2^38]``.
+
+The edge products keep, for each edge, the values at ``c00``, ``c10`` and ``c01`` saturated to 32
+bits and the sign at ``c11``. Beyond ``2^31`` only the sign of an edge value is read, because a
+crossed side has ``|E| <= 256 |d| < 2^30`` at its ends. Plane values are saturated to 47 bits at
+the corners, because beyond ``2^45`` in Q.38 the conversion saturates whatever a crossing adds.
+
+Crossing schedule
+^^^^^^^^^^^^^^^^^
+
+The corner stage holds a partial pixel for ``PARTIAL_CYCLES`` slots, numbered 0 from the pixel's
+first cycle there. In slot ``s`` evaluator ``k`` takes pair ``p = s N + k`` of the Crossing section
+(edge ``p / 4``, side ``p mod 4``), and a pair numbered 12 or more is idle. Together the N
+evaluators take the twelve pairs in ``PARTIAL_CYCLES`` slots, in order of edge. Each evaluator is
+a pipeline of five stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - operands read
+   * - normalize
+     - crossing test from the two corner signs, ``A'`` from ``|Ea|``
+     - edge values, reciprocals
+   * - scale
+     - ``A' * m`` in two halves
+     - edge steps and gradients
+   * - parameter
+     - ``T``
+     - edge values and depths at the start corners
+   * - multiply
+     - ``s_j * T`` and ``g * T`` in halves
+     -
+   * - candidate
+     - inside tests, ``lo`` and ``hi``
+     -
+
+Each operand of the crossing stages is copied once per partial pixel into a chain of registers
+whose last copy holds it for exactly the ``PARTIAL_CYCLES`` cycles in which its stage reads it.
+A copy holds for ``PARTIAL_CYCLES`` cycles, so an operand needs one copy more for every
+``PARTIAL_CYCLES`` cycles by which its reading stage trails its source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operand
+     - source
+     - first read
+     - copies at N = 2, 3, 4, 5, 6
+   * - reciprocals
+     - pixel registers
+     - slot 0, three cycles after the pixel registers
+     - 1, 1, 1, 1, 2
+   * - edge steps, gradients
+     - pixel registers
+     - scale stage of slot 0, five cycles after the pixel registers
+     - 1, 2, 2, 2, 3
+   * - edge values and depths at the start corners
+     - corner stage and edge products, once the last edge is in
+     - parameter stage of slot 0
+     - 1, 1, 1, 1, 2
+   * - vertex inside flags and the plane at vertex 0
+     - pixel registers, first cycle only
+     - with the vertex depths
+     - 2, 2, 2, 2, 3
+
+The corners and vertices of a full pixel are picked in its only slot. Those of a partial pixel
+are picked in the slot in which its last edge arrives, slot 2 at N = 2 to 4 and slot 1 at N = 5
+and 6, and meet the crossings of its first slot at the accumulator with that many delay stages
+fewer than a full pixel's corners take.
+
 Screen-tile bounds and the cache
 --------------------------------
 
@@ -385,6 +508,14 @@ releases the entry, and sends a release to the top, when the marker leaves
 the tile's packet-read stage. An entry is allocated again once all eight
 tiles have released it. The setup slot is freed at the triangle's last
 record.
+
+A tile never reads a packet-store entry after its release. The top may therefore write a released
+entry from the cycle after ``release_valid`` on the tile's port. The tile reads an entry only in
+its packet-read stage, and the release register is loaded as the end marker leaves that stage, so
+the last read of an entry comes one cycle before ``release_valid``. Every later stage works from
+the pixel registers and the copies of the Tile pipeline section. A broadcast beat on the port in
+the cycle after ``release_valid`` is taken by the tile's pin register and written into the store
+at the end of the third cycle after the last read.
 
 Derivation of E. With triangles of eight partial pixels, one for each tile,
 a triangle arrives every 3 cycles at N = 4. An entry lives from allocation
@@ -520,6 +651,64 @@ So an update of one full pixel that evicts an entry shows ``depth_valid`` 32
 cycles after its coverage transfer: 9 + 13 to the result, 8 to the write and 2
 to the port. A broadcast ahead of the first pixel adds cycles before the
 dealer and none after the result.
+
+A full pixel takes 13 cycles from the tile's input register to its result register at N = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage of a full pixel
+   * - 0
+     - tile input register
+   * - 1
+     - packet read
+   * - 2
+     - pixel registers
+   * - 3
+     - plane partial products
+   * - 4
+     - plane halves
+   * - 5
+     - corner stage
+   * - 6 to 9
+     - corner pick, pair, join and rounding to Q.30
+   * - 10, 11
+     - delay to the end of the crossing pipeline
+   * - 12
+     - accumulator
+   * - 13
+     - result register
+
+The crossing candidates of a slot are folded by a tree of one level per cycle,
+``max(1, ceil(log2 N))`` levels, and a full pixel's plane candidate is delayed to match. A partial
+pixel's last slot enters the corner stage ``PARTIAL_CYCLES - 1`` cycles after its first. A pixel
+issued after a partial pixel enters ``PARTIAL_CYCLES`` cycles later, so results leave in input
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - full pixel
+     - partial pixel
+   * - 2
+     - 13
+     - 18
+   * - 3
+     - 14
+     - 17
+   * - 4
+     - 14
+     - 16
+   * - 5
+     - 15
+     - 17
+   * - 6
+     - 15
+     - 16
+
+The latency testbench checks the figures of the configured N = 2.
 
 Throughput
 ----------
