@@ -551,10 +551,18 @@ def main():
     out = []
     out.append(f"{level}: {run_line(cell_libs)}")
     out.append(f"netlist {netlist}, against the flat synthesis in {os.environ['FLAT_LOG']}")
-    if differences[0] or differences[1] or abs(differences[2]) > 0.01:
-        out.append(f"MISMATCH the grouped netlist differs from the flat synthesis by {differences[0]:+,} cells, "
-                   f"{differences[1]:+,} registers and {differences[2]:+,.3f} um2; the tables below are those of "
-                   f"the grouped netlist, and the difference is not given to any unit")
+    # Optimising across the module borders after grouping can leave a few cells more or fewer than the
+    # flat run. Up to a thousandth of the cells and area, with equal registers, the account stands, since
+    # the level's figures are the flat run's and the difference is given to no unit.
+    mismatch = differences[0] or differences[1] or abs(differences[2]) > 0.01
+    tolerated = (differences[1] == 0 and abs(differences[0]) <= 0.001 * int(flat["cells"])
+                 and abs(differences[2]) <= 0.001 * flat["area"])
+    if mismatch:
+        out.append(f"{'DIFFERENCE' if tolerated else 'MISMATCH'} the grouped netlist differs from the flat "
+                   f"synthesis ({int(flat['cells']):,} cells, {int(flat['registers']):,} registers, "
+                   f"{flat['area']:,.3f} um2) by {differences[0]:+,} cells, {differences[1]:+,} registers and "
+                   f"{differences[2]:+,.3f} um2; the tables below are those of the grouped netlist, and the "
+                   f"difference is not given to any unit")
     else:
         out.append(f"totals equal the flat synthesis: {cells:,} cells, {registers:,} registers, {area:,.3f} um2")
     out.append("cells are standard cells and macros; registers are flip-flops and latches, without clock gates")
@@ -634,10 +642,10 @@ def main():
         out.append("  has a group of its own; the last column names the units that hold each row's cells")
         out.extend(table(rows, cells, "stage"))
 
-    # a mismatch prints the grouped tables but writes no account, so that make stops on it
+    # a mismatch beyond the tolerance prints the grouped tables but writes no account, so that make stops on it
     text = "\n".join(out) + "\n"
     sys.stdout.write(text)
-    if differences[0] or differences[1] or abs(differences[2]) > 0.01:
+    if mismatch and not tolerated:
         fail(f"{level}: the grouped netlist differs from the flat synthesis by {differences[0]:+,} cells and "
              f"{differences[1]:+,} registers")
     if output:

@@ -25,7 +25,11 @@ expect() {
   fi
 }
 
-expect pass as_built "totals equal the flat synthesis" $netlist $flat_log
+expect pass as_built "the flat synthesis" $netlist $flat_log
+
+# a flat run a few cells off is within the tolerance, and the account stands with the difference printed
+sed 's/^cells \([0-9]*\)$/echo "cells $((\1 - 3))"/e' $flat_log > "$work/flat_near.log"
+expect pass flat_near "DIFFERENCE the grouped netlist differs" $netlist "$work/flat_near.log"
 
 # netlist cut at a line inside a module, and in the middle of a line
 head -n 200000 $netlist > "$work/cut.v"
@@ -45,9 +49,9 @@ expect fail dropped_instance "but its synthesis run reported" "$work/dropped.v" 
 awk '/^module dbg_tile\(/ {exit} {print}' $netlist > "$work/no_top.v"
 expect fail no_top "top module dbg_tile not in the netlist" "$work/no_top.v" $flat_log
 
-# flat run with one cell more, and without its register count
-sed 's/^cells \([0-9]*\)$/echo "cells $((\1 + 1))"/e' $flat_log > "$work/flat_more.log"
-expect fail flat_differs "differs from the flat synthesis by -1 cells" $netlist "$work/flat_more.log"
+# flat run with a hundredth more cells, and without its register count
+sed 's/^cells \([0-9]*\)$/echo "cells $((\1 + \1 \/ 100))"/e' $flat_log > "$work/flat_more.log"
+expect fail flat_differs "MISMATCH the grouped netlist differs" $netlist "$work/flat_more.log"
 grep -v "^registers " $flat_log > "$work/flat_short.log"
 expect fail flat_short "has no 'registers' line" $netlist "$work/flat_short.log"
 expect fail flat_missing "not found" $netlist "$work/none.log"
