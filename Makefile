@@ -281,11 +281,12 @@ latency:
 model:
 	$(MAKE) -C model/murphi model
 
-# layout pictures of the routed levels, drawn by KLayout
+# the routed tile and the floorplan of the routed top, drawn by KLayout
 .PHONY: picture
 picture: $(TILE)/6_final.def $(TOP)/6_final.def $(TILE)/dbg_tile.lef
 	DEF=$(TILE)/6_final.def PNG=runs/pictures/dbg_tile_route.png WIDTH=300 $(KLAYOUT) -zz -r scripts/layout_picture.py
-	DEF=$(TOP)/6_final.def EXTRA_LEFS=$(TILE)/dbg_tile.lef PNG=runs/pictures/dbg_top_route.png $(KLAYOUT) -zz -r scripts/layout_picture.py
+	DEF=$(TOP)/6_final.def TILE_DEF=$(TILE)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef PNG=runs/pictures/dbg_top_route.png \
+	  $(KLAYOUT) -zz -r scripts/floorplan_picture.py
 
 # layout of both levels to GDS
 .PHONY: layout check-final check-final-tile check-final-top signoff
