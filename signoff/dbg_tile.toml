@@ -46,3 +46,9 @@ reason = "the tile has no reset synchronizer or clock mux for test_mode to bypas
 top = "tile_latency_tb"
 files = ["model/dbg_model_pkg.sv", "tb/dbg_tb_pkg.sv", "tests/latency/tile_latency_tb.sv"]
 plusargs = ["+seed=1"]
+
+# every released entry written again from the cycle after its release, under the released triangle's last pixels
+[[extra_bench]]
+top = "tile_reuse_tb"
+files = ["model/dbg_model_pkg.sv", "tb/dbg_tb_pkg.sv", "tests/reuse/tile_reuse_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
