@@ -61,7 +61,8 @@ run_bench() {
 
 run_bench tile_latency_tb "$OUT/tile.f" tile_full_cycles tile_partial_cycles
 run_bench top_latency_tb "$OUT/top.f" coverage_to_tile_cycles tile_full_cycles tile_partial_cycles \
-  result_to_write_cycles write_to_depth_cycles coverage_to_depth_cycles
+  result_to_write_cycles write_to_depth_cycles coverage_to_depth_cycles result_to_write_four_banks_cycles \
+  result_to_write_eight_banks_cycles
 
 if [ $failed -ne 0 ]; then
   echo "latency: FAIL"

@@ -557,6 +557,123 @@ module top_latency_tb;
     void'(packets.pop_front());
   endtask
 
+  // Record 0 gives every tile PARTIALS / 8 partial pixels on bank 0, and records 1 to COUNT - 1 one
+  // full pixel each on banks 1 and up. The full pixels wait behind the last partial pixels, so that
+  // their results all leave one cycle after record 0's, and every lane completes with no other lane
+  // on its bank.
+  task automatic parallel_banks(string segment, int partials, int count);
+    triangle_t t = make_triangle(0, 0, 0.3, 2048 * 400, 0, 0.55, 0, 2048 * 400, 0.8);
+    record_t records[$];
+    int lanes[$];
+    int last_results[$];
+    int result_counts[$];
+    dealt_t dealt[$];
+    int waited = 0;
+
+    for (int b = 0; b < count; b++) begin
+      record_t r = '0;
+      r.x = TILE_COORD_BITS'(64 * (b % 4) + 4 * (b + 1) + (b % 4));
+      r.y = TILE_COORD_BITS'(32 * (b / 4) + 2 * (b + 2) + b / 4);
+      if (b == 0)
+        r.partial = (64'(1) << partials) - 1;
+      else
+        r.full[63 - b] = 1'b1;
+      r.last = b == count - 1;
+      if (bank_of(r.x, r.y) != b)
+        fail($sformatf("%s: record %0d on bank %0d", segment, b, bank_of(r.x, r.y)));
+      for (int a = 0; a < b; a++)
+        if (index_of(r.x, r.y) == index_of(records[a].x, records[a].y) ||
+            tag_of(r.x, r.y) == tag_of(records[a].x, records[a].y))
+          fail($sformatf("%s: records %0d and %0d share an index or a tag", segment, a, b));
+      records.push_back(r);
+      lanes.push_back(-1);
+      last_results.push_back(-1);
+      result_counts.push_back(0);
+    end
+
+    send_setup(t);
+    wait_cycles(40);
+    forget_events();
+
+    // records on consecutive cycles
+    foreach (records[j]) begin
+      deal(records[j], dealt);
+      @(negedge clk);
+      rast_cov_valid = 1'b1;
+      rast_cov_x = records[j].x;
+      rast_cov_y = records[j].y;
+      rast_cov_full = records[j].full;
+      rast_cov_partial = records[j].partial;
+      rast_cov_flush = 1'b0;
+      rast_cov_last = records[j].last;
+      while (rast_cov_ready !== 1'b1 && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      model.push_record(records[j].x, records[j].y, records[j].full, records[j].partial, 1'b0, records[j].last);
+    end
+    @(negedge clk);
+    rast_cov_valid = 1'b0;
+    wait_cycles(SETTLE_CYCLES);
+    if (cov_edges.size() != count)
+      fail($sformatf("%s: %0d of %0d records accepted", segment, cov_edges.size(), count));
+
+    // lanes from the screen tile of the pixels that carry them
+    foreach (pixel_events[e])
+      if (!pixel_events[e].token)
+        foreach (records[j])
+          if (pixel_events[e].tx === records[j].x && pixel_events[e].ty === records[j].y)
+            lanes[j] = int'(pixel_events[e].lane);
+    foreach (result_events[e])
+      foreach (records[j])
+        if (int'(result_events[e].lane) == lanes[j]) begin
+          result_counts[j]++;
+          if (result_events[e].edge_number - 1 > last_results[j])
+            last_results[j] = result_events[e].edge_number - 1;
+        end
+
+    foreach (records[j]) begin
+      int pixels = count_bits(records[j].partial | records[j].full);
+      int bank = bank_of(records[j].x, records[j].y);
+      int write_edge = -1;
+      int writes = 0;
+      dbg_model_pkg::dbg_range_t expected_range;
+      logic [63:0] expected_entry;
+      if (lanes[j] < 0 || result_counts[j] != pixels) begin
+        fail($sformatf("%s: record %0d has lane %0d and %0d results for %0d pixels", segment, j, lanes[j],
+                       result_counts[j], pixels));
+        continue;
+      end
+      if (j > 0 && last_results[j] != last_results[0] + 1)
+        fail($sformatf("%s: record %0d's result leaves %0d cycles after record 0's last, the case needs 1", segment, j,
+                       last_results[j] - last_results[0]));
+      if (!model.lookup(records[j].x, records[j].y, expected_range))
+        fail($sformatf("%s: the model holds no entry for tile (%0d,%0d)", segment, records[j].x, records[j].y));
+      expected_entry = dbg_top_model_pkg::make_entry(TAG_BITS'(tag_of(records[j].x, records[j].y)), expected_range);
+      foreach (write_events[e])
+        if (write_events[e].bank == bank) begin
+          writes++;
+          write_edge = write_events[e].edge_number - 1;
+          if (write_events[e].address != 8'(index_of(records[j].x, records[j].y)) ||
+              write_events[e].data !== expected_entry)
+            fail($sformatf("%s: bank %0d writes 0x%016h at index %0d, the model gives entry 0x%016h at index %0d",
+                           segment, bank, write_events[e].data, write_events[e].address, expected_entry,
+                           index_of(records[j].x, records[j].y)));
+        end
+      if (writes != 1) begin
+        fail($sformatf("%s: %0d writes in bank %0d, one expected", segment, writes, bank));
+        continue;
+      end
+      note(segment, write_edge - last_results[j]);
+      $display("%s: record %0d on bank %0d, last result in cycle %0d, written %0d cycles later", segment, j, bank,
+               last_results[j], write_edge - last_results[j]);
+      if (write_edge - last_results[j] > RESULT_TO_WRITE_LIMIT)
+        fail($sformatf("%s: record %0d is written %0d cycles after its last tile result, the limit is %0d", segment, j,
+                       write_edge - last_results[j], RESULT_TO_WRITE_LIMIT));
+    end
+    void'(packets.pop_front());
+  endtask
+
   initial begin : watchdog
     repeat (WATCHDOG_CYCLES) @(posedge clk);
     $display("BENCH FAIL (watchdog after %0d cycles)", WATCHDOG_CYCLES);
@@ -573,8 +690,8 @@ module top_latency_tb;
     forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
   end
 
-  string segments[6] = '{"coverage_to_tile", "tile_full", "tile_partial", "result_to_write", "write_to_depth",
-                         "coverage_to_depth"};
+  string segments[8] = '{"coverage_to_tile", "tile_full", "tile_partial", "result_to_write", "write_to_depth",
+                         "coverage_to_depth", "result_to_write_four_banks", "result_to_write_eight_banks"};
 
   task automatic final_flush();
     record_t flush = '0;
@@ -614,6 +731,8 @@ module top_latency_tb;
     trial(3, 2, 1, 3, 2, 0);
     trial(4, 8, 0, 1, 1, 0);
     trial(5, 0, 2, 2, 0, 1);
+    parallel_banks("result_to_write_four_banks", 16, 4);
+    parallel_banks("result_to_write_eight_banks", 24, 8);
 
     final_flush();
 
