@@ -93,6 +93,51 @@ final flush, and watches the register port's four-phase protocol.
        sweep in which every lane is the slow one at spacings 1 to 7; each
        tile in turn held back behind the others while entries are reused
 
+Project benches
+---------------
+
+Three benches of the project's own run in the simulator outside the sign-off
+command's bench check: ``make latency`` runs the two latency benches and
+``make rate`` the rate bench. The tile's reuse bench is an extra bench of the
+tile's sign-off configuration, so the sign-off command runs it in its coverage
+and mutant checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - content
+     - fails on
+   * - ``tile_latency_tb``
+     - one pixel at a time through the tile
+     - a cycle count other than the specification's Latency section, a wrong result
+   * - ``top_latency_tb``
+     - isolated updates and their evictions, timed at the tile ports and
+       the bank memories; then record 0 with 16 partial pixels on bank 0
+       and one full pixel on each of banks 1 to 3, and record 0 with 24
+       partial pixels and one full pixel on each of banks 1 to 7, whose
+       results all leave one cycle after record 0's
+     - a segment other than the specification's Latency section, more than 9 cycles from
+       a last tile result to its cache write, a wrong cache entry
+   * - ``tile_reuse_tb``
+     - 160 small triangles whose last pixel at the tile is the partial pixel
+       with the latest crossing slot, some followed by an end-marker token;
+       every release is answered by a broadcast into the released entry in
+       the next cycle
+     - a result other than the model's, a release answered late, a late
+       pixel that left before its entry was written again
+   * - ``top_rate_tb``
+     - ``+traffic=corners``: 500 triangles on screen-tile corners, four
+       records of two partial pixels each. ``+traffic=edges``: 600
+       triangles across screen-tile edges, two records of four partial
+       pixels each. Depth unit always ready
+     - an eviction other than the model's, an entry left after the final
+       flush, a hang, a missing figure; the rates are printed and not judged
+
+Each rate run prints ``TRAFFIC_partial_pixels_per_kcycle`` and
+``TRAFFIC_records_per_kcycle`` over the window from a fifth to nine tenths of
+its records, as the workload run does.
+
 Known gaps
 ----------
 
@@ -107,6 +152,16 @@ These are not checked by any bench yet:
   stream has reached; it is believed unobservable, not proved.
 * The ``flush_done`` sweep and the write-over-reset sweeps run at one phase
   relation of ``clk`` and ``clk_reg``, that of the bench's clocks.
+* The reuse bench cannot see a packet-store read up to three cycles after
+  the packet-read stage. The top's broadcast into a released entry is
+  written at the end of the third cycle after the last read, so such a read
+  still returns the released packet. A read from the fourth cycle on, such
+  as a crossing slot reading the reciprocals from the store, fails the
+  bench.
+* In both rate traffics every record has an even number of partial pixels,
+  so the dealing rotation never splits a record across the two halves of a
+  lane's first fold, and the compare between the halves is not exercised by
+  them.
 * One tile mutant survives (run record ``mutants-3``): the far corner's clamp
   in ``pick_low`` stuck, which is equivalent at the ports because the clamp's
   only reader takes the minimum with a value that is never larger. The
