@@ -278,6 +278,11 @@ xcheck: $(TILE)/6_final.v $(TOP)/6_final.v
 latency:
 	SIMULATOR=$(SIMULATOR) SIMULATE="$(SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR) bash tests/latency/run.sh
 
+# partial-pixel and record rates on small-triangle traffic other than the workload, printed and not judged
+.PHONY: rate
+rate:
+	SIMULATOR=$(SIMULATOR) SIMULATE="$(SIMULATE)" PLATFORM_DIR=$(PLATFORM_DIR) bash tests/rate/run.sh
+
 model:
 	$(MAKE) -C model/murphi model
 
@@ -294,14 +299,14 @@ layout: $(TILE)/6_final.gds $(TOP)/6_final.gds
 
 # the layout first, since its chain of stages is the longest; the design checks and each level's routed
 # checks run beside it once their inputs exist
-ci: layout design latency check check-final early equiv
+ci: layout design latency rate check check-final early equiv
 
 # every level from its sources to GDS, the sign-off command at each level with its figures recorded,
 # then the own checks and the netlist runs. Run it with -k so that every part runs, and with -j 2 at
 # most, since a flat timing session takes 11 GB beside the top's sign-off (three jobs ran out of 48 GB).
 .PHONY: signoff-tile signoff-top release
 SIGNOFF_FLAGS ?= --record
-signoff: signoff-tile signoff-top own-checks equiv scan-sim xcheck latency
+signoff: signoff-tile signoff-top own-checks equiv scan-sim xcheck latency rate
 signoff-tile: $(TILE)/6_final.gds
 	$(SIGNOFF) run signoff/dbg_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS)
 signoff-top: $(TOP)/6_final.gds signoff-tile
