@@ -6,7 +6,7 @@ package dbg_pkg;
 
   // structure
   localparam int TILES = 8;
-  localparam int PACKET_ENTRIES = 8;
+  localparam int PACKET_ENTRIES = 4;
   localparam int ENTRY_BITS = 3;
   localparam int LANES = 16;
   localparam int LANE_BITS = 4;

@@ -88,9 +88,6 @@ module dbg_bank
   logic [TAG_BITS-1:0]   write_tag;
   logic [UNORM_BITS-1:0] write_zmin;
   logic [UNORM_BITS-1:0] write_zmax;
-  logic [TAG_BITS-1:0]   victim_tag;
-  logic [UNORM_BITS-1:0] victim_zmin;
-  logic [UNORM_BITS-1:0] victim_zmax;
 
   // eviction space
   logic [2:0]            reserved;
@@ -273,53 +270,71 @@ module dbg_bank
     write_zmax <= merged_zmax;
   end
 
-  // victim, the entry that was replaced
-  logic victim_clk;
-
-  dbg_clock_gate u_victim_gate (
-    .clk     (clk),
-    .enable  (merge_valid & merge_reads),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (victim_clk)
-  );
-
-  always_ff @(posedge victim_clk) begin
-    victim_tag <= forward ? write_tag : read_tag;
-    victim_zmin <= forward ? write_zmin : read_zmin;
-    victim_zmax <= forward ? write_zmax : read_zmax;
-  end
-
   // eviction queue
-  logic                  evict_push;
-  logic [TAG_BITS-1:0]   evict_tag;
-  logic [INDEX_BITS-1:0] evict_index;
-  logic                  evict_popped;
-  logic                  release_room;
+  // The replaced entry is written into its slot in the merge stage and made
+  // valid in the write stage, so that no victim register is needed. The
+  // reservation taken by the read keeps that slot free. An older victim
+  // pushed in the same cycle takes the slot under the write pointer.
+  logic                                   evict_push;
+  logic                                   evict_popped;
+  logic                                   release_room;
+  logic [EVICT_DEPTH-1:0]                 evict_valid;
+  logic                                   evict_write;
+  logic                                   evict_read;
+  logic                                   evict_slot;
+  logic [EVICT_DEPTH-1:0][EVICT_BITS-1:0] evict_entry;
+  logic [TAG_BITS-1:0]                    evict_tag;
+  logic [INDEX_BITS-1:0]                  evict_index;
 
   assign evict_push = write_valid & victim_valid;
+  assign evict_popped = ev_pop & ev_valid;
+  assign evict_slot = evict_write ^ evict_push;
 
-  dbg_bank_queue #(
-    .WIDTH (EVICT_BITS),
-    .DEPTH (EVICT_DEPTH)
-  ) u_evictions (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .push       (evict_push),
-    .push_data  ({victim_tag, write_index, victim_zmax, victim_zmin}),
-    .pop        (ev_pop),
-    .head_valid (ev_valid),
-    .head_data  ({evict_tag, evict_index, ev_zmax, ev_zmin}),
-    .full       ()
-  );
+  for (genvar e = 0; e < EVICT_DEPTH; e++) begin : g_evict
+    logic                  entry_clk;
+    logic [EVICT_BITS-1:0] data;
+
+    dbg_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (merge_valid & merge_reads & (evict_slot == 1'(e))),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= forward ? {write_tag, merge_index, write_zmax, write_zmin} : {read_tag, merge_index, read_zmax, read_zmin};
+    end
+
+    assign evict_entry[e] = data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_valid <= '0;
+      evict_write <= 1'b0;
+      evict_read <= 1'b0;
+    end else begin
+      for (int e = 0; e < EVICT_DEPTH; e++) begin
+        if (evict_push & (evict_write == 1'(e))) begin
+          evict_valid[e] <= 1'b1;
+        end else if (evict_popped & (evict_read == 1'(e))) begin
+          evict_valid[e] <= 1'b0;
+        end
+      end
+      evict_write <= evict_write ^ evict_push;
+      evict_read <= evict_read ^ evict_popped;
+    end
+  end
+
+  assign ev_valid = evict_valid != '0;
+  assign {evict_tag, evict_index, ev_zmax, ev_zmin} = evict_entry[evict_read];
 
   // tag {y[10:5], x[10:6]}, index {y[4:1], x[5:2]}, bank {y[0], x[1:0]}
   assign ev_x = {evict_tag[4:0], evict_index[3:0], BANK_BITS[1:0]};
   assign ev_y = {evict_tag[10:5], evict_index[7:4], BANK_BITS[2]};
 
   // reservations: queued evictions plus reads that may still make one
-  assign evict_popped = ev_pop & ev_valid;
   assign release_room = write_valid & write_reads & ~victim_valid;
 
   always_ff @(posedge clk) begin

@@ -44,13 +44,16 @@ module dbg_broadcast
   logic [PACKET_ENTRIES-1:0][TILES-1:0] holding_left;
   logic [PACKET_ENTRIES-1:0]            entry_free;
   logic [ENTRY_BITS-1:0]                allocate;
+  logic                                 allocate_free;
 
   always_comb begin
+    allocate_free = 1'b0;
     for (int e = 0; e < PACKET_ENTRIES; e++) begin
       for (int t = 0; t < TILES; t++) begin
         holding_left[e][t] = holding[e][t] & ~(released[t] & (released_entry[t] == ENTRY_BITS'(e)));
       end
       entry_free[e] = holding_left[e] == '0;
+      allocate_free = allocate_free | ((allocate == ENTRY_BITS'(e)) & entry_free[e]);
     end
   end
 
@@ -66,14 +69,22 @@ module dbg_broadcast
     end else begin
       holding <= holding_left;
       if (start) begin
-        holding[allocate] <= '1;
+        for (int e = 0; e < PACKET_ENTRIES; e++) begin
+          if (allocate == ENTRY_BITS'(e)) begin
+            holding[e] <= '1;
+          end
+        end
+        allocate <= (allocate == ENTRY_BITS'(PACKET_ENTRIES - 1)) ? '0 : allocate + 1'b1;
       end
-      allocate  <= allocate + ENTRY_BITS'(start);
-      can_start <= ~start & entry_free[allocate];
+      can_start <= ~start & allocate_free;
     end
   end
 
   assign next_entry = allocate;
+
+  // entry range, checked a step at a time from reset
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   32'(allocate) < PACKET_ENTRIES |=> 32'(allocate) < PACKET_ENTRIES);
 
   // beat sequence
   logic                  low_ready;

@@ -229,11 +229,14 @@ module dbg_dealer
       end
       token_pending <= token_need & ~room;
       if (open_now) begin
-        lane_next   <= lane_next + 1'b1;
+        lane_next   <= (lane_next == LANE_BITS'(LANES - 1)) ? '0 : lane_next + 1'b1;
         record_lane <= lane_next;
       end
     end
   end
+
+  // lane range, checked a step at a time from reset
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) 32'(lane_next) < LANES |=> 32'(lane_next) < LANES);
 
   // per tile pixel fields
   logic [TILES-1:0][5:0] index_tile;

@@ -1,7 +1,7 @@
 module dbg_dealer_queue
   import dbg_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -253,6 +253,11 @@ module dbg_dealer_queue
     end
   end
 
+  // pointer range, checked a step at a time from reset
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   32'(write_pointer) < DEPTH && 32'(read_pointer) < DEPTH
+                   |=> 32'(write_pointer) < DEPTH && 32'(read_pointer) < DEPTH);
+
   // head register
   logic [1:0]                 next_kind;
   logic                       next_end;
@@ -271,9 +276,17 @@ module dbg_dealer_queue
   logic [6:0] stored_partial_count;
   logic [6:0] stored_full_count;
 
+  logic [ENTRY_WIDTH-1:0] read_entry;
+
+  always_comb begin
+    read_entry = '0;
+    for (int i = 0; i < DEPTH; i++)
+      read_entry = read_entry | ({ENTRY_WIDTH{read_pointer == POINTER_BITS'(i)}} & entry[i]);
+  end
+
   assign {next_kind, next_end, next_entry, next_tx, next_ty, next_partial, next_full,
           next_partial_start, stored_partial_count, next_partial_rotation,
-          next_full_start, stored_full_count, next_full_rotation} = entry[read_pointer];
+          next_full_start, stored_full_count, next_full_rotation} = read_entry;
 
   // flush and invalidate records count no pixels, whatever their masks
   assign next_partial_count = stored_partial_count & {7{next_kind == CMD_UPDATE}};

@@ -10,7 +10,7 @@ module dbg_lane
   input  logic                             open_hit,
   input  logic [1:0]                       open_kind,
   input  logic [TILES-1:0]                 open_tiles,
-  input  logic [BANKS-1:0]                 open_bank,
+  input  logic [2:0]                       open_bank,
   input  logic [7:0]                       open_index,
   input  logic [TAG_BITS-1:0]              open_tag,
 
@@ -19,14 +19,14 @@ module dbg_lane
   input  logic [TILES-1:0]                 in_last,
   input  logic [TILES-1:0][UNORM_BITS-1:0] in_zmin,
   input  logic [TILES-1:0][UNORM_BITS-1:0] in_zmax,
-  input  logic [1:0][3:0][3:0]             min_wins,
-  input  logic [1:0][3:0][3:0]             max_wins,
+  input  logic [TILES-1:0]                 min_winner,
+  input  logic [TILES-1:0]                 max_winner,
 
   input  logic                             retire,
   output logic                             free,
   output logic                             complete,
   output logic [1:0]                       kind,
-  output logic [BANKS-1:0]                 bank,
+  output logic [2:0]                       bank,
   output logic [7:0]                       index,
   output logic [TAG_BITS-1:0]              tag,
   output logic [UNORM_BITS-1:0]            zmin,
@@ -41,100 +41,68 @@ module dbg_lane
       hit[t] = in_valid[t] && in_lane[t] == LANE_BITS'(LANE);
   end
 
-  // fold eight inputs to two
-  logic [1:0][3:0]            take_min;
-  logic [1:0][3:0]            take_max;
-  logic [1:0]                 half_valid;
-  logic [1:0][UNORM_BITS-1:0] half_zmin;
-  logic [1:0][UNORM_BITS-1:0] half_zmax;
+  // fold eight inputs to one
+  logic [UNORM_BITS-1:0] hit_zmin;
+  logic [UNORM_BITS-1:0] hit_zmax;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_valid[h] = |hit[4 * h +: 4];
-      half_zmin[h] = '0;
-      half_zmax[h] = '0;
-      for (int a = 0; a < 4; a++) begin
-        take_min[h][a] = hit[4 * h + a];
-        take_max[h][a] = hit[4 * h + a];
-        for (int b = 0; b < 4; b++) begin
-          take_min[h][a] = take_min[h][a] && (!hit[4 * h + b] || min_wins[h][a][b]);
-          take_max[h][a] = take_max[h][a] && (!hit[4 * h + b] || max_wins[h][a][b]);
-        end
-        half_zmin[h] = half_zmin[h] | ({UNORM_BITS{take_min[h][a]}} & in_zmin[4 * h + a]);
-        half_zmax[h] = half_zmax[h] | ({UNORM_BITS{take_max[h][a]}} & in_zmax[4 * h + a]);
-      end
+    hit_zmin = '0;
+    hit_zmax = '0;
+    for (int t = 0; t < TILES; t++) begin
+      hit_zmin = hit_zmin | ({UNORM_BITS{hit[t] && min_winner[t]}} & in_zmin[t]);
+      hit_zmax = hit_zmax | ({UNORM_BITS{hit[t] && max_winner[t]}} & in_zmax[t]);
     end
   end
 
   // fold register
-  logic [1:0]                 fold_valid;
-  logic [1:0][UNORM_BITS-1:0] fold_zmin;
-  logic [1:0][UNORM_BITS-1:0] fold_zmax;
-  logic                       fold_clk;
+  logic                  fold_valid;
+  logic [UNORM_BITS-1:0] fold_zmin;
+  logic [UNORM_BITS-1:0] fold_zmax;
+  logic                  fold_clk;
 
   always_ff @(posedge clk) begin
     if (rst)
-      fold_valid <= '0;
+      fold_valid <= 1'b0;
     else
-      fold_valid <= half_valid;
+      fold_valid <= |hit;
   end
 
   dbg_clock_gate u_fold_gate (
     .clk     (clk),
-    .enable  (|half_valid),
+    .enable  (|hit),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (fold_clk)
   );
 
   always_ff @(posedge fold_clk) begin
-    fold_zmin <= half_zmin;
-    fold_zmax <= half_zmax;
+    fold_zmin <= hit_zmin;
+    fold_zmax <= hit_zmax;
   end
 
-  // accumulate
-  // The running range and both halves are compared pairwise in parallel.
-  // Ties go to the running range, then to the lower half.
-  logic min_range_0;
-  logic min_range_1;
-  logic min_0_1;
-  logic max_range_0;
-  logic max_range_1;
-  logic max_0_1;
-  logic [2:0] pick_min;
-  logic [2:0] pick_max;
+  // accumulate, from the empty range when the lane opens
   logic [UNORM_BITS-1:0] next_zmin;
   logic [UNORM_BITS-1:0] next_zmax;
 
-  assign min_range_0 = zmin <= fold_zmin[0];
-  assign min_range_1 = zmin <= fold_zmin[1];
-  assign min_0_1 = fold_zmin[0] <= fold_zmin[1];
-  assign max_range_0 = zmax >= fold_zmax[0];
-  assign max_range_1 = zmax >= fold_zmax[1];
-  assign max_0_1 = fold_zmax[0] >= fold_zmax[1];
-
-  assign pick_min[0] = (!fold_valid[0] || min_range_0) && (!fold_valid[1] || min_range_1);
-  assign pick_min[1] = fold_valid[0] && !min_range_0 && (!fold_valid[1] || min_0_1);
-  assign pick_min[2] = fold_valid[1] && !min_range_1 && (!fold_valid[0] || !min_0_1);
-  assign pick_max[0] = (!fold_valid[0] || max_range_0) && (!fold_valid[1] || max_range_1);
-  assign pick_max[1] = fold_valid[0] && !max_range_0 && (!fold_valid[1] || max_0_1);
-  assign pick_max[2] = fold_valid[1] && !max_range_1 && (!fold_valid[0] || !max_0_1);
-
-  // an opened lane starts from the empty range
-  assign next_zmin = {UNORM_BITS{open_hit}}
-                   | ({UNORM_BITS{pick_min[0]}} & zmin)
-                   | ({UNORM_BITS{pick_min[1]}} & fold_zmin[0])
-                   | ({UNORM_BITS{pick_min[2]}} & fold_zmin[1]);
-  assign next_zmax = {UNORM_BITS{!open_hit}}
-                   & (({UNORM_BITS{pick_max[0]}} & zmax)
-                   | ({UNORM_BITS{pick_max[1]}} & fold_zmax[0])
-                   | ({UNORM_BITS{pick_max[2]}} & fold_zmax[1]));
+  always_comb begin
+    next_zmin = zmin;
+    next_zmax = zmax;
+    if (open_hit) begin
+      next_zmin = '1;
+      next_zmax = '0;
+    end else if (fold_valid) begin
+      if (fold_zmin < zmin)
+        next_zmin = fold_zmin;
+      if (fold_zmax > zmax)
+        next_zmax = fold_zmax;
+    end
+  end
 
   logic range_clk;
 
   dbg_clock_gate u_range_gate (
     .clk     (clk),
-    .enable  (open_hit || |fold_valid),
+    .enable  (open_hit || fold_valid),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (range_clk)

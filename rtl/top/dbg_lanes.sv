@@ -53,70 +53,82 @@ module dbg_lanes
       .gclk    (input_clk)
     );
 
-    logic [LANE_BITS-1:0]  lane;
-    logic                  last;
-    logic [UNORM_BITS-1:0] zmin;
-    logic [UNORM_BITS-1:0] zmax;
+    // the register holds the complement, so that neither the slice's
+    // inverted flop output nor its own needs an inverter
+    logic [LANE_BITS-1:0]  lane_inverted;
+    logic                  last_inverted;
+    logic [UNORM_BITS-1:0] zmin_inverted;
+    logic [UNORM_BITS-1:0] zmax_inverted;
 
     always_ff @(posedge input_clk) begin
-      lane <= res_lane[t];
-      last <= res_last[t];
-      zmin <= res_zmin[t];
-      zmax <= res_zmax[t];
+      lane_inverted <= ~res_lane[t];
+      last_inverted <= ~res_last[t];
+      zmin_inverted <= ~res_zmin[t];
+      zmax_inverted <= ~res_zmax[t];
     end
 
-    assign in_lane[t] = lane;
-    assign in_last[t] = last;
-    assign in_zmin[t] = zmin;
-    assign in_zmax[t] = zmax;
+    assign in_lane[t] = ~lane_inverted;
+    assign in_last[t] = ~last_inverted;
+    assign in_zmin[t] = ~zmin_inverted;
+    assign in_zmax[t] = ~zmax_inverted;
   end
 
-  // order within each half of the tiles
-  // Every pair is compared once and shared by all lanes. A tie goes to the
-  // lower tile, so that exactly one tile of a lane's half is taken.
-  logic [1:0][3:0][3:0] min_wins;
-  logic [1:0][3:0][3:0] max_wins;
+  // winners among the results of one lane
+  // Every pair is compared once. A result wins when no other result of its
+  // lane is lower (for the minimum) or higher (for the maximum), and a tie
+  // goes to the lower tile, so that exactly one result of a lane wins.
+  logic [TILES-1:0][TILES-1:0] min_wins;
+  logic [TILES-1:0][TILES-1:0] max_wins;
+  logic [TILES-1:0][TILES-1:0] same_lane;
+  logic [TILES-1:0]            min_winner;
+  logic [TILES-1:0]            max_winner;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int a = 0; a < 4; a++) begin
-        min_wins[h][a][a] = 1'b1;
-        max_wins[h][a][a] = 1'b1;
+    for (int a = 0; a < TILES; a++) begin
+      min_wins[a][a] = 1'b1;
+      max_wins[a][a] = 1'b1;
+      same_lane[a][a] = 1'b1;
+    end
+    for (int a = 0; a < TILES; a++) begin
+      for (int b = a + 1; b < TILES; b++) begin
+        min_wins[a][b] = in_zmin[a] <= in_zmin[b];
+        min_wins[b][a] = !min_wins[a][b];
+        max_wins[a][b] = in_zmax[a] >= in_zmax[b];
+        max_wins[b][a] = !max_wins[a][b];
+        same_lane[a][b] = in_lane[a] == in_lane[b];
+        same_lane[b][a] = same_lane[a][b];
       end
-      for (int a = 0; a < 4; a++) begin
-        for (int b = a + 1; b < 4; b++) begin
-          min_wins[h][a][b] = in_zmin[4 * h + a] <= in_zmin[4 * h + b];
-          min_wins[h][b][a] = !min_wins[h][a][b];
-          max_wins[h][a][b] = in_zmax[4 * h + a] >= in_zmax[4 * h + b];
-          max_wins[h][b][a] = !max_wins[h][a][b];
-        end
+    end
+    for (int a = 0; a < TILES; a++) begin
+      min_winner[a] = in_valid[a];
+      max_winner[a] = in_valid[a];
+      for (int b = 0; b < TILES; b++) begin
+        min_winner[a] = min_winner[a] && (!in_valid[b] || !same_lane[a][b] || min_wins[a][b]);
+        max_winner[a] = max_winner[a] && (!in_valid[b] || !same_lane[a][b] || max_wins[a][b]);
       end
     end
   end
 
   // lane opening
   logic [LANES-1:0]           open_hit;
-  logic [BANKS-1:0]           open_bank;
+  logic [2:0]                 open_bank;
   logic [7:0]                 open_index;
   logic [TAG_BITS-1:0]        open_tag;
-  logic [2:0]                 open_bank_number;
 
-  assign open_bank_number = {open_ty[0], open_tx[1:0]};
+  assign open_bank = {open_ty[0], open_tx[1:0]};
   assign open_index = {open_ty[4:1], open_tx[5:2]};
   assign open_tag = {open_ty[10:5], open_tx[10:6]};
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
       open_hit[l] = open_valid && open_lane == LANE_BITS'(l);
-    for (int b = 0; b < BANKS; b++)
-      open_bank[b] = open_kind != CMD_UPDATE || open_bank_number == 3'(b);
   end
 
   // lanes
   logic [LANES-1:0]                 retire;
   logic [LANES-1:0]                 complete;
   logic [LANES-1:0][1:0]            lane_kind;
-  logic [LANES-1:0][BANKS-1:0]      lane_bank;
+  logic [LANES-1:0][2:0]            lane_bank;
   logic [LANES-1:0][7:0]            lane_index;
   logic [LANES-1:0][TAG_BITS-1:0]   lane_tag;
   logic [LANES-1:0][UNORM_BITS-1:0] lane_zmin;
@@ -140,8 +152,8 @@ module dbg_lanes
       .in_last    (in_last),
       .in_zmin    (in_zmin),
       .in_zmax    (in_zmax),
-      .min_wins   (min_wins),
-      .max_wins   (max_wins),
+      .min_winner (min_winner),
+      .max_winner (max_winner),
       .retire     (retire[l]),
       .free       (lane_free[l]),
       .complete   (complete[l]),
@@ -158,10 +170,6 @@ module dbg_lanes
   dbg_retire u_retire (
     .clk        (clk),
     .rst        (rst),
-    .scan_en    (scan_en),
-    .open_hit   (open_hit),
-    .open_bank  (open_bank),
-    .free       (lane_free),
     .complete   (complete),
     .lane_kind  (lane_kind),
     .lane_bank  (lane_bank),

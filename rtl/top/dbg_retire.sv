@@ -3,14 +3,10 @@ module dbg_retire
 (
   input  logic                             clk,
   input  logic                             rst,
-  input  logic                             scan_en,
 
-  input  logic [LANES-1:0]                 open_hit,
-  input  logic [BANKS-1:0]                 open_bank,
-  input  logic [LANES-1:0]                 free,
   input  logic [LANES-1:0]                 complete,
   input  logic [LANES-1:0][1:0]            lane_kind,
-  input  logic [LANES-1:0][BANKS-1:0]      lane_bank,
+  input  logic [LANES-1:0][2:0]            lane_bank,
   input  logic [LANES-1:0][7:0]            lane_index,
   input  logic [LANES-1:0][TAG_BITS-1:0]   lane_tag,
   input  logic [LANES-1:0][UNORM_BITS-1:0] lane_zmin,
@@ -26,151 +22,112 @@ module dbg_retire
   input  logic [BANKS-1:0]                 bank_full
 );
 
-  // banks shared with the lane being opened
-  logic [LANES-1:0] open_shares;
+  // banks that each lane needs
+  logic [LANES-1:0][BANKS-1:0] target;
 
   always_comb begin
-    for (int j = 0; j < LANES; j++)
-      open_shares[j] = |(open_bank & lane_bank[j]);
+    for (int l = 0; l < LANES; l++)
+      target[l] = (lane_kind[l] == CMD_UPDATE) ? BANKS'(1) << lane_bank[l] : '1;
   end
 
-  // order and bank sharing of each pair of lanes
-  // A pair is written when either lane opens and is read only while both
-  // are open, so a freed lane needs no clearing. older[i][j] means that
-  // lane j was opened before lane i.
-  logic [LANES-1:0][LANES-1:0] older;
-  logic [LANES-1:0][LANES-1:0] shared;
+  // window of the oldest lanes, from the retire pointer
+  // Lanes open and retire in ring order, so the open lanes follow the
+  // pointer without a gap. Each retiring lane takes at least one bank, so no
+  // more than BANKS lanes can retire in a cycle.
+  logic [LANES-1:0]                head;
+  logic [BANKS-1:0]                slot_complete;
+  logic [BANKS-1:0][BANKS-1:0]     slot_target;
 
-  for (genvar i = 0; i < LANES; i++) begin : g_row
-    assign older[i][i] = 1'b0;
-    assign shared[i][i] = 1'b0;
-
-    for (genvar j = i + 1; j < LANES; j++) begin : g_pair
-      logic later;
-      logic same_bank;
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          later <= 1'b0;
-          same_bank <= 1'b0;
-        end else if (open_hit[i]) begin
-          later <= 1'b1;
-          same_bank <= open_shares[j];
-        end else if (open_hit[j]) begin
-          later <= 1'b0;
-          same_bank <= open_shares[i];
-        end
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      slot_complete[k] = 1'b0;
+      slot_target[k] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        slot_complete[k] = slot_complete[k] | (head[(l + LANES - k) % LANES] & complete[l]);
+        slot_target[k] = slot_target[k] | ({BANKS{head[(l + LANES - k) % LANES]}} & target[l]);
       end
-
-      assign older[i][j] = later;
-      assign older[j][i] = !later;
-      assign shared[i][j] = same_bank;
-      assign shared[j][i] = same_bank;
     end
   end
 
-  // retirement in opening order
-  // A bank whose command is still in the output register counts as full,
-  // because bank_full does not yet include that command.
-  logic [LANES-1:0] blocked;
-  logic [LANES-1:0] bank_busy;
-  logic [LANES-1:0] eligible;
-  logic [LANES-1:0] waiting;
+  // a bank that took a command in the cycle before counts as full, because
+  // bank_full does not show that command yet
+  logic [BANKS-1:0] busy;
+
+  assign busy = bank_full | bank_valid;
+
+  // retirement in opening order, stopping at the first lane that can't go
+  logic [BANKS-1:0][BANKS-1:0] taken;
+  logic [BANKS:0]               go;
+  logic [BANKS:0]               advance;
+
+  assign taken[0] = '0;
+  assign go[0] = 1'b1;
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_slot
+    if (k < BANKS - 1) begin : g_taken
+      assign taken[k+1] = taken[k] | slot_target[k];
+    end
+
+    assign go[k+1] = go[k] && slot_complete[k] && (slot_target[k] & (busy | taken[k])) == '0;
+    assign advance[k] = go[k] && !go[k+1];
+  end
+
+  assign advance[BANKS] = go[BANKS];
+
+  logic [LANES-1:0] next_head;
 
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      blocked[i] = |(older[i] & shared[i] & ~free);
-      bank_busy[i] = |(lane_bank[i] & (bank_full | bank_valid));
-      eligible[i] = complete[i] && !blocked[i] && !bank_busy[i];
-    end
-    for (int i = 0; i < LANES; i++) begin
-      waiting[i] = |(older[i] & ~free & ~eligible);
-      retire[i] = eligible[i] && !waiting[i];
-    end
-  end
-
-  // crossbar into the bank queues
-  // A lane can only retire to a bank when it is the oldest open lane on
-  // that bank, so the data is steered by that alone and only the valid
-  // waits for the retirement chain.
-  logic [BANKS-1:0][LANES-1:0] select;
-  logic [BANKS-1:0]            next_valid;
-  logic [BANKS-1:0]            bank_load;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int i = 0; i < LANES; i++)
-        select[b][i] = !free[i] && !blocked[i] && lane_bank[i][b];
-      next_valid[b] = |(select[b] & retire);
+    for (int l = 0; l < LANES; l++) begin
+      retire[l] = 1'b0;
+      next_head[l] = 1'b0;
+      for (int k = 0; k < BANKS; k++)
+        retire[l] = retire[l] | (go[k+1] & head[(l + LANES - k) % LANES]);
+      for (int k = 0; k <= BANKS; k++)
+        next_head[l] = next_head[l] | (advance[k] & head[(l + LANES - k) % LANES]);
     end
   end
 
-  // load a bank's data whenever a complete lane targets it
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_load[b] = 1'b0;
-      for (int i = 0; i < LANES; i++)
-        bank_load[b] = bank_load[b] || (complete[i] && lane_bank[i][b]);
-    end
-  end
+  logic [LANES-1:0] retired;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      bank_valid <= '0;
-    else
-      bank_valid <= next_valid;
+    if (rst) begin
+      head <= LANES'(1);
+      retired <= '0;
+    end else begin
+      head <= next_head;
+      retired <= retire;
+    end
   end
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [1:0]            next_kind;
-    logic [7:0]            next_index;
-    logic [TAG_BITS-1:0]   next_tag;
-    logic [UNORM_BITS-1:0] next_zmin;
-    logic [UNORM_BITS-1:0] next_zmax;
-    logic                  bank_clk;
+  // pointer range, checked a step at a time because the registers start from
+  // anything until the reset reaches them
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   head != '0 && (head & (head - 1'b1)) == '0 |=> head != '0 && (head & (head - 1'b1)) == '0);
 
-    always_comb begin
-      next_kind = '0;
-      next_index = '0;
-      next_tag = '0;
-      next_zmin = '0;
-      next_zmax = '0;
-      for (int i = 0; i < LANES; i++) begin
-        next_kind = next_kind | ({2{select[b][i]}} & lane_kind[i]);
-        next_index = next_index | ({8{select[b][i]}} & lane_index[i]);
-        next_tag = next_tag | ({TAG_BITS{select[b][i]}} & lane_tag[i]);
-        next_zmin = next_zmin | ({UNORM_BITS{select[b][i]}} & lane_zmin[i]);
-        next_zmax = next_zmax | ({UNORM_BITS{select[b][i]}} & lane_zmax[i]);
+  // crossbar into the bank queues
+  // The command is read from the lane in the cycle after it retires. The
+  // lane can be opened again in that cycle, but loads its record and range
+  // only at the end of it.
+  logic [BANKS-1:0][LANES-1:0] take;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES; l++)
+        take[b][l] = retired[l] && target[l][b];
+      bank_valid[b] = take[b] != '0;
+      bank_kind[b] = '0;
+      bank_index[b] = '0;
+      bank_tag[b] = '0;
+      bank_zmin[b] = '0;
+      bank_zmax[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        bank_kind[b] = bank_kind[b] | ({2{take[b][l]}} & lane_kind[l]);
+        bank_index[b] = bank_index[b] | ({8{take[b][l]}} & lane_index[l]);
+        bank_tag[b] = bank_tag[b] | ({TAG_BITS{take[b][l]}} & lane_tag[l]);
+        bank_zmin[b] = bank_zmin[b] | ({UNORM_BITS{take[b][l]}} & lane_zmin[l]);
+        bank_zmax[b] = bank_zmax[b] | ({UNORM_BITS{take[b][l]}} & lane_zmax[l]);
       end
     end
-
-    dbg_clock_gate u_bank_gate (
-      .clk     (clk),
-      .enable  (bank_load[b]),
-      .rst     (rst),
-      .test_en (scan_en),
-      .gclk    (bank_clk)
-    );
-
-    logic [1:0]            kind;
-    logic [7:0]            index;
-    logic [TAG_BITS-1:0]   tag;
-    logic [UNORM_BITS-1:0] zmin;
-    logic [UNORM_BITS-1:0] zmax;
-
-    always_ff @(posedge bank_clk) begin
-      kind <= next_kind;
-      index <= next_index;
-      tag <= next_tag;
-      zmin <= next_zmin;
-      zmax <= next_zmax;
-    end
-
-    assign bank_kind[b] = kind;
-    assign bank_index[b] = index;
-    assign bank_tag[b] = tag;
-    assign bank_zmin[b] = zmin;
-    assign bank_zmax[b] = zmax;
   end
 
 endmodule

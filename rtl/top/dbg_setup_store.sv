@@ -23,12 +23,14 @@ module dbg_setup_store
   localparam int SLOT_BITS = 6;
 
   // skid buffer at the pins
-  logic                   taken;
-  logic                   head_valid;
-  logic [PACKET_BITS-1:0] head_packet;
-  logic                   head_pop;
-  logic [SLOT_BITS:0]     held;
-  logic [SLOT_BITS:0]     held_next;
+  // Only the used bits are kept. The reserved bits above them are written to
+  // the high SRAM as zeros.
+  logic                        taken;
+  logic                        head_valid;
+  logic [PACKET_USED_BITS-1:0] head_packet;
+  logic                        head_pop;
+  logic [SLOT_BITS:0]          held;
+  logic [SLOT_BITS:0]          held_next;
 
   logic full_next;
 
@@ -39,13 +41,13 @@ module dbg_setup_store
   assign full_next = held[SLOT_BITS] ? ~(close & ~taken) : ((held == (SLOT_BITS+1)'(SETUP_SLOTS - 1)) & taken & ~close);
 
   dbg_dispatch_skid #(
-    .WIDTH (PACKET_BITS)
+    .WIDTH (PACKET_USED_BITS)
   ) u_skid (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (rast_setup_valid),
-    .in_data   (rast_setup_packet),
+    .in_data   (rast_setup_packet[PACKET_USED_BITS-1:0]),
     .in_ready  (rast_setup_ready),
     .allow     (allow & ~full_next),
     .out_valid (head_valid),
@@ -141,7 +143,7 @@ module dbg_setup_store
     .enable (read_high_now | write_high),
     .write  (write_high),
     .addr   (read_high_now ? read_high_address : write_slot),
-    .wdata  (head_packet[511:256]),
+    .wdata  ({(PACKET_BITS - PACKET_USED_BITS)'(0), head_packet[PACKET_USED_BITS-1:256]}),
     .rdata  (read_high)
   );
 

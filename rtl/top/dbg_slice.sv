@@ -1,6 +1,7 @@
 module dbg_slice #(
   parameter int WIDTH = 1,
-  parameter bit GATED = 1'b0
+  parameter bit GATED = 1'b0,
+  parameter bit COMPLEMENT = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -19,6 +20,15 @@ module dbg_slice #(
     end
   end
 
+  // With COMPLEMENT set the flops hold the inverted data. The library's scan
+  // flop has only an inverted output, so a slice that drives a tile pin then
+  // needs no inverter behind each flop.
+  logic [WIDTH-1:0] stored;
+  logic [WIDTH-1:0] stored_next;
+
+  assign stored_next = COMPLEMENT ? ~in_data : in_data;
+  assign out_data = COMPLEMENT ? ~stored : stored;
+
   if (GATED) begin : g_gated
     logic data_clock;
 
@@ -31,11 +41,11 @@ module dbg_slice #(
     );
 
     always_ff @(posedge data_clock) begin
-      out_data <= in_data;
+      stored <= stored_next;
     end
   end else begin : g_plain
     always_ff @(posedge clk) begin
-      out_data <= in_data;
+      stored <= stored_next;
     end
   end
 

@@ -184,8 +184,9 @@ module dbg_top
   end
 
   dbg_slice #(
-    .WIDTH (BCAST_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (BCAST_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_bcast_slice0 (
     .clk       (clk),
     .rst       (rst_center),
@@ -197,8 +198,9 @@ module dbg_top
   );
 
   dbg_slice #(
-    .WIDTH (PIX_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (PIX_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_pix_slice0 (
     .clk       (clk),
     .rst       (rst_center),
@@ -304,22 +306,14 @@ module dbg_top
     tile1_rst <= rst_tile;
   end
 
-  dbg_slice #(
-    .WIDTH (BCAST_WIDTH),
-    .GATED (1'b1)
-  ) u_bcast_slice1 (
-    .clk       (clk),
-    .rst       (rst_center),
-    .scan_en   (scan_en),
-    .in_valid  (bcast_valid),
-    .in_data   ({bcast_entry, bcast_beat, bcast_data}),
-    .out_valid (tile1_bcast_valid),
-    .out_data  (tile1_bcast)
-  );
+  // the broadcast slice of tile 0 also serves this neighbour
+  assign tile1_bcast_valid = tile0_bcast_valid;
+  assign tile1_bcast = tile0_bcast;
 
   dbg_slice #(
-    .WIDTH (PIX_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (PIX_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_pix_slice1 (
     .clk       (clk),
     .rst       (rst_center),
@@ -426,8 +420,9 @@ module dbg_top
   end
 
   dbg_slice #(
-    .WIDTH (BCAST_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (BCAST_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_bcast_slice2 (
     .clk       (clk),
     .rst       (rst_center),
@@ -439,8 +434,9 @@ module dbg_top
   );
 
   dbg_slice #(
-    .WIDTH (PIX_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (PIX_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_pix_slice2 (
     .clk       (clk),
     .rst       (rst_center),
@@ -546,22 +542,14 @@ module dbg_top
     tile3_rst <= rst_tile;
   end
 
-  dbg_slice #(
-    .WIDTH (BCAST_WIDTH),
-    .GATED (1'b1)
-  ) u_bcast_slice3 (
-    .clk       (clk),
-    .rst       (rst_center),
-    .scan_en   (scan_en),
-    .in_valid  (bcast_valid),
-    .in_data   ({bcast_entry, bcast_beat, bcast_data}),
-    .out_valid (tile3_bcast_valid),
-    .out_data  (tile3_bcast)
-  );
+  // the broadcast slice of tile 2 also serves this neighbour
+  assign tile3_bcast_valid = tile2_bcast_valid;
+  assign tile3_bcast = tile2_bcast;
 
   dbg_slice #(
-    .WIDTH (PIX_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (PIX_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_pix_slice3 (
     .clk       (clk),
     .rst       (rst_center),
@@ -668,8 +656,9 @@ module dbg_top
   end
 
   dbg_slice #(
-    .WIDTH (BCAST_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (BCAST_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_bcast_slice4 (
     .clk       (clk),
     .rst       (rst_center),
@@ -681,8 +670,9 @@ module dbg_top
   );
 
   dbg_slice #(
-    .WIDTH (PIX_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (PIX_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_pix_slice4 (
     .clk       (clk),
     .rst       (rst_center),
@@ -788,22 +778,14 @@ module dbg_top
     tile5_rst <= rst_tile;
   end
 
-  dbg_slice #(
-    .WIDTH (BCAST_WIDTH),
-    .GATED (1'b1)
-  ) u_bcast_slice5 (
-    .clk       (clk),
-    .rst       (rst_center),
-    .scan_en   (scan_en),
-    .in_valid  (bcast_valid),
-    .in_data   ({bcast_entry, bcast_beat, bcast_data}),
-    .out_valid (tile5_bcast_valid),
-    .out_data  (tile5_bcast)
-  );
+  // the broadcast slice of tile 4 also serves this neighbour
+  assign tile5_bcast_valid = tile4_bcast_valid;
+  assign tile5_bcast = tile4_bcast;
 
   dbg_slice #(
-    .WIDTH (PIX_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (PIX_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_pix_slice5 (
     .clk       (clk),
     .rst       (rst_center),
@@ -910,8 +892,9 @@ module dbg_top
   end
 
   dbg_slice #(
-    .WIDTH (BCAST_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (BCAST_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_bcast_slice6 (
     .clk       (clk),
     .rst       (rst_center),
@@ -923,8 +906,9 @@ module dbg_top
   );
 
   dbg_slice #(
-    .WIDTH (PIX_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (PIX_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_pix_slice6 (
     .clk       (clk),
     .rst       (rst_center),
@@ -1030,22 +1014,14 @@ module dbg_top
     tile7_rst <= rst_tile;
   end
 
-  dbg_slice #(
-    .WIDTH (BCAST_WIDTH),
-    .GATED (1'b1)
-  ) u_bcast_slice7 (
-    .clk       (clk),
-    .rst       (rst_center),
-    .scan_en   (scan_en),
-    .in_valid  (bcast_valid),
-    .in_data   ({bcast_entry, bcast_beat, bcast_data}),
-    .out_valid (tile7_bcast_valid),
-    .out_data  (tile7_bcast)
-  );
+  // the broadcast slice of tile 6 also serves this neighbour
+  assign tile7_bcast_valid = tile6_bcast_valid;
+  assign tile7_bcast = tile6_bcast;
 
   dbg_slice #(
-    .WIDTH (PIX_WIDTH),
-    .GATED (1'b1)
+    .WIDTH      (PIX_WIDTH),
+    .GATED      (1'b1),
+    .COMPLEMENT (1'b1)
   ) u_pix_slice7 (
     .clk       (clk),
     .rst       (rst_center),
@@ -1126,7 +1102,7 @@ module dbg_top
   assign res_zmin[7] = tile7_res_slice[2*UNORM_BITS-1 -: UNORM_BITS];
   assign res_zmax[7] = tile7_res_slice[UNORM_BITS-1:0];
 
-  // reduction lanes, retirement and crossbar
+  // reduction lanes and retirement
   logic [BANKS-1:0]                  bank_valid;
   logic [BANKS-1:0][1:0]             bank_kind;
   logic [BANKS-1:0][7:0]             bank_index;
