@@ -19,7 +19,8 @@ PLANTED := \
   bank_pipeline:2:eviction_queue_overrun \
   bank_pipeline:3:eviction_made_or_missed \
   bank_pipeline:4:entry_written_differs_from_in-order_result \
-  bank_pipeline:5:every_run_can_drain_after_its_final_flush
+  bank_pipeline:5:every_run_can_drain_after_its_final_flush \
+  bank_pipeline:6:evicted_entry_differs_from_in-order_result
 
 .PHONY: model model-check model-planted clean-model
 

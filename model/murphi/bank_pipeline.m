@@ -3,6 +3,9 @@
 -- single-port array with write priority, the forward of the merge register in
 -- place of the read data, the eviction queue with reservations, and the
 -- flush, invalidate and initialization walks.
+-- The merge stage writes the entry it replaces into the eviction slot that its
+-- read reserved, and the write stage makes that slot a queue entry when the
+-- update made a victim.
 -- Screen tiles 0 and 1 share index 0 with tags 0 and 1, and tile 2 has index 1.
 -- An entry's bounds are represented by the set of updates folded into it.
 
@@ -15,7 +18,8 @@ const
   -- 0 for the design; 1 removes the forward; 2 reserves no eviction space
   -- for updates in flight; 3 forwards only on an equal tag; 4 forwards only
   -- from updates, not from the entries that a walk clears; 5 keeps the
-  -- reservation of a write that evicts nothing
+  -- reservation of a write that evicts nothing; 6 writes the replaced entry
+  -- under the write pointer even when a victim is pushed in the same cycle
   PLANTED_BUG: 0;
 
 type
@@ -52,6 +56,11 @@ type
     ids: idset_t;
   end;
 
+  slot_t: record
+    index: index_t;
+    entry: entry_t;
+  end;
+
   -- environment choice per cycle: 0 nothing, 1..TILES an update to tile
   -- choice-1, TILES+1 a flush, TILES+2 an invalidate
   choice_t: 0..TILES+2;
@@ -86,12 +95,14 @@ var
   write_op: op_t;
   write_entry: entry_t;
   victim_valid: boolean;
-  victim: entry_t;
 
   array_data: array[index_t] of entry_t;
 
-  -- eviction queue
-  evictions: array[0..EVICT_DEPTH-1] of eviction_t;
+  -- eviction queue, a ring of slots
+  slots: array[0..EVICT_DEPTH-1] of slot_t;
+  slot_valid: array[0..EVICT_DEPTH-1] of boolean;
+  read_pointer: 0..EVICT_DEPTH-1;
+  write_pointer: 0..EVICT_DEPTH-1;
   eviction_count: 0..EVICT_DEPTH;
   reserved: 0..EVICT_DEPTH;
 
@@ -219,7 +230,8 @@ begin
   assert same_entry(write_entry, expected) "entry written differs from in-order result";
   assert victim_valid = expected_victim_valid "eviction made or missed";
   if victim_valid then
-    assert same_entry(victim, expected_victim) "evicted entry differs from in-order result";
+    assert slots[write_pointer].index = index "evicted entry differs from in-order result";
+    assert same_entry(slots[write_pointer].entry, expected_victim) "evicted entry differs from in-order result";
   end;
   reference[index] := expected;
 end;
@@ -273,7 +285,6 @@ begin
   undefine write_op;
   undefine write_entry;
   victim_valid := false;
-  undefine victim;
 
   -- the array powers up with valid garbage that carries no update
   for i: index_t do
@@ -285,7 +296,13 @@ begin
     reference[i] := array_data[i];
   end;
 
-  undefine evictions;
+  for i: 0..EVICT_DEPTH-1 do
+    slots[i].index := 0;
+    clear_entry(slots[i].entry);
+    slot_valid[i] := false;
+  end;
+  read_pointer := 0;
+  write_pointer := 0;
   eviction_count := 0;
   reserved := 0;
 
@@ -308,8 +325,10 @@ ruleset choice: choice_t; depth_ready: boolean do
     pop_eviction: boolean;
     head: eviction_t;
     push_eviction: boolean;
-    pushed: eviction_t;
     release: boolean;
+    victim_write: boolean;
+    victim_slot: 0..EVICT_DEPTH-1;
+    victim_data: slot_t;
     have_op: boolean;
     op: op_t;
     issue: boolean;
@@ -324,7 +343,6 @@ ruleset choice: choice_t; depth_ready: boolean do
     next_write_op: op_t;
     next_write_entry: entry_t;
     next_victim_valid: boolean;
-    next_victim: entry_t;
     old: entry_t;
     hit: boolean;
     new_command: command_t;
@@ -333,13 +351,10 @@ ruleset choice: choice_t; depth_ready: boolean do
     -- write stage
     push_eviction := false;
     release := false;
-    undefine pushed;
     if write_valid then
       check_write();
       if victim_valid then
         push_eviction := true;
-        pushed.tile := tile_at(write_op.index, victim.tag);
-        pushed.ids := victim.ids;
       elsif reads_array(write_op.kind) & PLANTED_BUG != 5 then
         release := true;
       end;
@@ -349,7 +364,10 @@ ruleset choice: choice_t; depth_ready: boolean do
     pop_eviction := depth_ready & eviction_count > 0;
     undefine head;
     if pop_eviction then
-      head := evictions[0];
+      assert slot_valid[read_pointer] "eviction queue entry lost";
+      assert slots[read_pointer].entry.valid "eviction of an invalid entry";
+      head.tile := tile_at(slots[read_pointer].index, slots[read_pointer].entry.tag);
+      head.ids := slots[read_pointer].entry.ids;
     end;
 
     -- merge stage: the forward replaces the read data with the merge register
@@ -357,7 +375,9 @@ ruleset choice: choice_t; depth_ready: boolean do
     undefine next_write_op;
     undefine next_write_entry;
     next_victim_valid := false;
-    undefine next_victim;
+    victim_write := false;
+    victim_slot := 0;
+    undefine victim_data;
     if merge_valid then
       next_write_op := merge_op;
       hit := false;
@@ -371,6 +391,17 @@ ruleset choice: choice_t; depth_ready: boolean do
             hit := old.valid & old.tag = merge_op.tag;
           end;
         end;
+        -- the replaced entry goes to the slot after any victim pushed now
+        victim_write := true;
+        if push_eviction & PLANTED_BUG != 6 then
+          victim_slot := (write_pointer + 1) % EVICT_DEPTH;
+        else
+          victim_slot := write_pointer;
+        end;
+        victim_data.index := merge_op.index;
+        victim_data.entry := old;
+        assert !slot_valid[victim_slot] | (pop_eviction & victim_slot = read_pointer)
+          "eviction queue overrun";
       end;
       switch merge_op.kind
       case UPDATE:
@@ -385,13 +416,11 @@ ruleset choice: choice_t; depth_ready: boolean do
         end;
         if old.valid & !hit then
           next_victim_valid := true;
-          next_victim := old;
         end;
       case FLUSH:
         clear_entry(next_write_entry);
         if old.valid then
           next_victim_valid := true;
-          next_victim := old;
         end;
       else
         clear_entry(next_write_entry);
@@ -466,21 +495,21 @@ ruleset choice: choice_t; depth_ready: boolean do
 
     if pop_eviction then
       check_received(head);
-      for i: 0..EVICT_DEPTH-1 do
-        if i < EVICT_DEPTH-1 then
-          evictions[i] := evictions[i+1];
-        end;
-      end;
-      undefine evictions[EVICT_DEPTH-1];
+      slot_valid[read_pointer] := false;
+      read_pointer := (read_pointer + 1) % EVICT_DEPTH;
       eviction_count := eviction_count - 1;
       if PLANTED_BUG != 2 then
         reserved := reserved - 1;
       end;
     end;
     if push_eviction then
-      assert eviction_count < EVICT_DEPTH "eviction queue overrun";
-      evictions[eviction_count] := pushed;
+      assert eviction_count < EVICT_DEPTH & !slot_valid[write_pointer] "eviction queue overrun";
+      slot_valid[write_pointer] := true;
+      write_pointer := (write_pointer + 1) % EVICT_DEPTH;
       eviction_count := eviction_count + 1;
+    end;
+    if victim_write then
+      slots[victim_slot] := victim_data;
     end;
     if PLANTED_BUG != 2 then
       if release then
@@ -495,7 +524,6 @@ ruleset choice: choice_t; depth_ready: boolean do
     write_op := next_write_op;
     write_entry := next_write_entry;
     victim_valid := next_victim_valid;
-    victim := next_victim;
 
     merge_valid := next_merge_valid;
     merge_op := next_merge_op;
