@@ -4,7 +4,11 @@ Design review
 The architecture was reviewed before design work by working concrete cases
 through it. A second set of cases (R2) was taken after the specification was
 written. Bench runs are named by their ``+test`` argument; tile-bench
-runs carry the prefix ``tile:``.
+runs carry the prefix ``tile:``. A third set (R3) was taken on the size budget
+of release 1.1 (specification, Size budget) before its RTL changes, and each
+row gives what the RTL of release 1.1 does about it. The project's own
+benches are named by their make target (``latency``, ``rate``) or, for the
+tile's extra benches, by their top module.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +179,108 @@ runs carry the prefix ``tile:``.
        the coverage and setup ports wait for initialization (specification,
        Clocks and resets).
      - top run ``registers``
+   * - R3-1
+     - The plan read the triangle's constants where they are used. With the
+       end marker on a partial pixel in the packet-read stage in cycle R, the
+       top can write the next triangle's first beat into the released entry
+       from about R + 10, while that pixel's last crossing slots read
+       gradients and edge steps until R + 12, so they mix two triangles.
+     - serious
+     - A tile reads an entry only in its packet-read stage, and every later
+       stage works from registered copies, so the top may write a released
+       entry from the cycle after ``release_valid`` (specification, Packet
+       broadcast and release). A read up to three cycles after the
+       packet-read stage cannot be seen at the ports and is listed as a gap
+       in the verification document.
+     - ``tile_reuse_tb`` (every release answered by a broadcast into the
+       entry in the next cycle; fails on a crossing slot that reads the
+       reciprocals from the store)
+   * - R3-2
+     - A record queue of two entries, each reserved for about five cycles,
+       carries at most 400 records per 1,000 cycles. Triangles of eight
+       partial pixels on screen-tile corners give four records each and need
+       about 667.
+     - serious
+     - A record queue of three entries (571 records per 1,000 cycles), the
+       smallest that keeps corner traffic at release 1.0's rate
+       (specification, Dealing and Size budget).
+     - ``rate`` (corner traffic 1,142 partial pixels per 1,000 cycles against
+       1,141 in release 1.0), run ``size-2``
+   * - R3-3
+     - Twelve lanes derived from the workload's average record of 6.3 partial
+       pixels: corner traffic needs about 19 lanes busy, and twelve give 857
+       partial pixels per 1,000 cycles, against 1,143 with sixteen.
+     - serious
+     - Sixteen lanes are kept, the most that the tile's 4-bit lane number
+       allows. The throughput goal covers the workload, and the specification
+       states the corner figure, which stays below it as in release 1.0
+       (specification, Throughput).
+     - ``rate``, top run ``workload``, run ``size-2``
+   * - R3-4
+     - Retiring one lane a cycle: lanes on banks 1 to 3 that complete in the
+       same cycle, with no bank, index or screen tile in common, are written
+       8, 9 and 10 cycles after their results, past the bound of 9.
+     - serious
+     - Complete lanes retire in opening order, up to eight a cycle, through
+       the 8x8 crossbar, with a retire pointer over the ring of lanes in
+       place of an age matrix (specification, Retirement and banks).
+     - ``latency`` (lanes on four and on eight banks completing together:
+       8 and 8 cycles; one lane a cycle gave 10 and 14)
+   * - R3-5
+     - At N = 5 the first slot reads edge 1 before one pair of edge products
+       can give it, and at N = 6 the plane products have one idle cycle where
+       vertices 1 and 2 need two, so the accepted range 2 to 6 breaks.
+     - serious
+     - Two pairs of edge products from N = 5 on; at N = 6 vertex 2 is the
+       corner depth plus the gradients times its offsets inside the pixel
+       (specification, Tile pipeline).
+     - tile bench at N = 2 to 6 on copies with only N changed, run
+       ``size-2``
+   * - R3-6
+     - Sharing an evaluator's multipliers over two cycles: a triangle whose
+       six crossings fall on evaluator 0 in slots 0 and 1 never leaves the
+       two cycles free, and a dynamic schedule makes the partial pixel 19
+       cycles long.
+     - minor
+     - Not built. The N evaluators take one pair a cycle as in release 1.0.
+     - ``latency`` (18 cycles through the tile for a partial pixel)
+   * - R3-7
+     - Entry and lane pointers that wrap at a power of two: with four entries
+       the fifth triangle gets entry 4, selects no entry and reads a packet of
+       zeros.
+     - minor
+     - Both pointers wrap at ``PACKET_ENTRIES`` and ``LANES``, with
+       assertions where they are produced.
+     - top runs ``directed`` and ``workload`` with the assertions (seen to
+       fire on a pointer that wraps at a power of two)
+   * - R3-8
+     - The lane and entry counts rested on runs with no record, and the
+       combined sizes were never run together.
+     - minor
+     - Run record ``size-2`` holds the rates of the final sizes, measured
+       together.
+     - run ``size-2``
+   * - R3-9
+     - The top's planned savings add up to about 11,160 cells against the
+       11,391 needed, with no margin.
+     - minor
+     - The final RTL was counted: 44,908 cells of the top's own with the tile
+       as a black box, under the 45,400 of the release bar.
+     - ``make size``, run ``size-2``
+   * - R3-10
+     - A setup skid of 368 bits leaves ``rast_setup_packet[511:368]`` with no
+       register behind it, against the interface's rule that every input is
+       registered at the pin.
+     - minor
+     - The interface names the reserved bits as the exception, and the top's
+       sign-off configuration allows them as unread inputs with that reason.
+     - sign-off design and structure checks of the top
+   * - R3-11
+     - The plan's first tile step built ceil(6 / ``PARTIAL_CYCLES``)
+       evaluators, one at N = 2, since a line crosses at most two sides of a
+       square. The requirements define N as the number of crossing
+       evaluators.
+     - serious
+     - N evaluators again, each taking one of the twelve pairs a cycle in
+       order of edge (specification, Tile pipeline).
+     - tile bench at N = 2 to 6, run ``size-2``

@@ -4,7 +4,8 @@ Judithel-DBG interface
 The macro has four interfaces: the coverage and setup ports from the coarse
 rasterizer on the north edge, the depth-unit port on the south edge, and the
 register port on the west edge. Every output, ready included, comes straight
-from a register. Every input is registered at the pin, except ``depth_ready``.
+from a register. Every input is registered at the pin, except ``depth_ready``
+and the reserved bits 511:368 of ``rast_setup_packet``, which nothing reads.
 
 Data ports use valid and ready. A transfer takes place in a cycle in which
 both are high. A sender never waits for ready before raising valid, and holds

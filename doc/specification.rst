@@ -33,7 +33,7 @@ the eight cache banks, the register file and the eight tile instances.
      - 8
      - tile instances
    * - ``PACKET_ENTRIES`` (E)
-     - 8
+     - 4
      - packet-store entries in each tile
    * - ``LANES`` (L)
      - 16
@@ -134,7 +134,9 @@ value ``d`` with ``1 <= |d| < 2^22``, ``n`` is the bit length of ``|d|``
 no edge crosses a side parallel to it.
 
 The bit budget is 132 bits of vertices, 104 bits of plane and 132 bits of
-reciprocals, 368 in all. The tile's packet store keeps only those 368 bits.
+reciprocals, 368 in all. The setup skid and the tile's packet store keep only
+those 368 bits. The high setup SRAM stores zeros in the reserved bits, and
+``rast_setup_packet[511:368]`` drive no register.
 
 Per-pixel depth bounds
 ----------------------
@@ -489,6 +491,15 @@ partial count and ``F0`` by its full count, modulo 8. Both start at 0 after
 reset. In each cycle the dealer sends up to eight consecutive pixels of one
 kind, at most one to each tile, and stops at a tile that has no credit.
 
+A record reaches the dealer through two pipeline stages and a record queue of
+three entries. The stages count the pixels of each mask row and sum them into
+row starts. They never wait, so a record is pushed only when a queue entry is
+reserved for it, and the reservation is held from the push until the record
+is loaded into the dealer's head register, about five cycles. The queue's
+depth therefore sets the record rate. Two entries carry at most 400 records
+per 1,000 cycles, and three carry 571, which the corner traffic of the
+Throughput section needs.
+
 A dealt pixel carries ``last`` when it is its tile's last pixel of the
 record. End-marker tokens go out in the record's first cycle to the tiles that
 get no pixel from it, each as soon as that tile has credit; a token carries
@@ -507,7 +518,10 @@ marker: on its last pixel of that record, or as a token with no pixel. A tile
 releases the entry, and sends a release to the top, when the marker leaves
 the tile's packet-read stage. An entry is allocated again once all eight
 tiles have released it. The setup slot is freed at the triangle's last
-record.
+record. The broadcast register drives one register slice for each pair
+of neighbouring tiles (0 and 1, 2 and 3, 4 and 5, 6 and 7), and each slice
+drives the broadcast pins of both tiles. The allocation pointer wraps at
+``PACKET_ENTRIES``, and entry numbers 4 to 7 are never used.
 
 A tile never reads a packet-store entry after its release. The top may therefore write a released
 entry from the cycle after ``release_valid`` on the tile's port. The tile reads an entry only in
@@ -533,8 +547,17 @@ for each flush record, in coverage order. A lane holds the screen tile, the
 participating tiles and whether it is a flush. A lane folds every tile result
 that carries its number, and is complete once each participating tile has
 returned its result marked ``last``. A flush lane is complete when it is
-opened. Tiles are never stalled: a lane takes one result from every tile in
-every cycle.
+opened.
+
+The center input register holds every tile's result for one cycle. In the
+next cycle each lane selects, from the results that carry its number, the
+least minimum and the greatest maximum. The order of every pair of tiles is
+compared once and shared by all lanes, and a tie goes to the lower tile. In
+the cycle after that the lane merges the selected range into its own range
+and is marked complete once no participating tile owes its last result.
+Tiles are never stalled: a lane takes one result from every tile in every
+cycle. Lanes are opened in ring order, lane 0 first after reset, and the
+dealer waits when the next lane in the ring is still in use.
 
 Derivation of L. A lane lives from dealing to retirement. At N = 4 that is 2
 cycles of transport, about 3 of queue and sequencing, the tile's pipeline, 2
@@ -546,10 +569,25 @@ cycles, and ``22 * 2 / 3`` is about 15 lanes. Sixteen lanes are used.
 Retirement and banks
 --------------------
 
-Complete lanes retire in the order they were opened, up to eight in a cycle,
-stopping at a lane whose bank is already taken in that cycle or whose bank
-queue is full. A flush lane needs every bank. The 8x8 crossbar steers each
-retiring lane to its bank's queue.
+Complete lanes retire in the order they were opened, up to eight in a cycle.
+Retirement stops at the first lane that is not complete, whose bank is
+already taken in that cycle or whose bank queue is full. A flush or
+invalidate lane needs every bank. A bank that took a command in the cycle
+before counts as full, because its queue does not show that command yet.
+
+Lanes open and retire in ring order, so the open lanes follow a one-hot
+retire pointer without a gap, and a lane's age is its distance from the
+pointer. Each retiring lane takes at least one bank, so only the eight lanes
+from the pointer can retire in a cycle. Retirement looks at these eight as
+slots 0 to 7 and needs no order between pairs of lanes. The pointer moves
+past every lane that retires.
+
+The 8x8 crossbar steers each retiring lane to its bank's command queue in the
+next cycle. It selects for each bank the retired lane that needs that bank,
+and reads the command (kind, index, tag and range) from the lane itself. The
+lane is free in that cycle and can be opened again, but it loads its record
+and range only at the end of the cycle, so the command is still intact. No
+command register sits between the lanes and the queues.
 
 Each bank owns one single-port 256x64 SRAM behind a two-entry command queue.
 An update takes a read cycle and a write cycle two cycles later. The port
@@ -563,9 +601,13 @@ included, in place of the SRAM read data. Only the compare of the read data's
 tag stays in the forward loop.
 
 Every read reserves a slot in the bank's two-entry eviction queue and is
-issued only while a slot is free; the write turns the reservation into an
-entry when it makes a victim and releases it otherwise. A bank therefore
-never drops an eviction and stalls only at its read stage.
+issued only while a slot is free. In the merge stage the entry that the
+update replaces, read from the SRAM or forwarded, is written into the
+reserved slot. In the write stage that slot becomes a queue entry when the
+update made a victim, and the reservation is released otherwise. When the
+update ahead pushes its victim in the same cycle, the later entry takes the
+slot after it. A bank therefore never drops an eviction and stalls only at
+its read stage.
 
 A flush or invalidate at the head of the command queue starts a walk that
 takes the place of the read stage. A flush walk reads and rewrites every
@@ -589,6 +631,9 @@ flush. A message that a state does not expect is an error. The pipeline model
 has the bank cycle by cycle with its queues, stages, single port, forward,
 walks and eviction reservation, at four updates, a two-entry command queue and
 a two-entry eviction queue, with the depth unit's ready free in every cycle.
+Its eviction queue is a ring of two slots, written in the merge stage and
+made valid in the write stage, as in the RTL since release 1.1. The message
+model reaches 4,300 states and the pipeline model 104,507, with no error.
 They check data (every write equals an in-order reference cache), order per
 screen tile, that every update leaves exactly once after the final flush
 unless an invalidate dropped it, and that the drained state stays reachable.
@@ -596,8 +641,9 @@ Both leave out the rest of the 256-entry walk (two indices stand in for it)
 and real bound values, which are modelled as the set of updates folded into an
 entry. Each model was seen to fail on planted faults (no forward, forward on
 an equal tag only, no eviction reservation, forward that skips walk entries, a
-flush reported done at the start of its walk), and each counterexample is a
-directed bench case.
+flush reported done at the start of its walk, and a replaced entry written
+under the write pointer while the update ahead pushes its victim), and each
+counterexample of the first five is a directed bench case.
 
 Latency
 -------
@@ -617,9 +663,9 @@ write is 8 cycles, against the limit of 9:
    * - 2
      - center input register
    * - 3
-     - lane fold, eight inputs to two
+     - lane fold, eight inputs to one
    * - 4
-     - lane fold and accumulate, lane complete
+     - accumulate, lane complete
    * - 5
      - retirement and crossbar into the bank queue
    * - 6
@@ -718,9 +764,20 @@ full pixel one cycle, so the eight tiles sustain 8,000 / ``PARTIAL_CYCLES``
 partial pixels per 1,000 cycles. At N = 2 that is 8 every 6 cycles, 1,333 per
 1,000 cycles, against the throughput goal of at least 1,320. At N = 3 it
 would be 2,000 and at N = 4 2,667. The dealer (8 pixels a cycle), the
-broadcast (one triangle every 2 cycles), the packet-store entries, the lanes
-and the banks (one update every 2 cycles each) all exceed that rate on
-triangles of eight or more partial pixels.
+broadcast (one triangle every 2 cycles) and the banks (one update every 2
+cycles each) exceed that rate on triangles of eight or more partial pixels.
+The record queue, the packet-store entries and the lanes are sized in the
+Size budget section.
+
+Small triangles can open records faster than the workload does. A triangle
+of eight partial pixels that lies on a screen-tile corner gives four records
+of two partial pixels, and one that straddles a screen-tile edge gives two
+records of four. The rate bench measures both with the depth unit always
+ready. Corner traffic is bounded by the record queue and the lanes, and gives
+1,142 partial pixels per 1,000 cycles (571 records). Edge traffic gives
+1,333, the tiles' rate (run ``size-2``). The throughput goal covers the
+workload run, and corner traffic stays below it, as it did in release 1.0
+(1,141).
 
 Size budget
 -----------
