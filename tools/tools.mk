@@ -18,6 +18,15 @@ define synthesize
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" build/$(1)/1_synth.log
 endef
 
+# the same synthesis of level $(1) into folder $(6), for counts of other sizes
+define synthesize_into
+	mkdir -p $(6)
+	DESIGN=$(1) OUT_DIR=$(6) THREADS=$(THREADS) LIB_FILES="$(CELL_LIBS)" MACRO_LIB_FILES="$(4)" \
+	  RTL_FILES="$(2)" SDC_FILE=$(3) BLACKBOXES="$(5)" \
+	  $(SYNTHESIS_TOOL) tools/synth.tcl > $(6)/1_synth.log 2>&1 \
+	  || { tail -30 $(6)/1_synth.log; exit 1; }
+endef
+
 # layout stage $(2) (script) of level $(1), logged as $(3), with settings $(4)
 define layout
 	$(4) BUILD_DIR=build/$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit $(2) > build/$(1)/$(3).log 2>&1 \
