@@ -208,6 +208,30 @@ $(SIZE)/dbg_top.txt: $(SIZE)/dbg_top/units.v $(TOP)/1_synth.v scripts/cell_accou
 	LEVEL=dbg_top NETLIST=$< UNITS_LOG=$(SIZE)/dbg_top/units.log FLAT_LOG=$(TOP)/1_synth.log \
 	  CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib" OUT=$@ $(PYTHON) scripts/cell_account.py
 
+# the size rule: the whole block (eight tiles and the top's own cells) synthesized at N = 2, 3 and 4,
+# each from a copy of the package with only CROSS_EVALUATORS changed; the top counts the tile as a box
+SIZE_RULE_N ?= 2 3 4
+.PHONY: size-rule
+size-rule: $(foreach n,$(SIZE_RULE_N),$(SIZE)/rule/$(n)/dbg_tile/1_synth.v $(SIZE)/rule/$(n)/dbg_top/1_synth.v)
+	@for n in $(SIZE_RULE_N); do \
+	  tile=$$(awk '/^cells /{print $$2}' $(SIZE)/rule/$$n/dbg_tile/1_synth.log); \
+	  top=$$(awk '/^cells /{print $$2}' $(SIZE)/rule/$$n/dbg_top/1_synth.log); \
+	  macros=$$(grep -cE '^ *(dbg_tile|fakeram7_64x256|fakeram_256x64) ' $(SIZE)/rule/$$n/dbg_top/1_synth.v); \
+	  test -n "$$tile" -a -n "$$top" -a "$$macros" = 18 || { echo "size-rule: N = $$n unreadable"; exit 1; }; \
+	  echo "size-rule: N = $$n, tile $$tile cells, top $$((top - macros)) of its own, block $$((8 * tile + top - macros))"; \
+	done
+
+$(SIZE)/rule/%/dbg_pkg.sv: rtl/dbg_pkg.sv
+	mkdir -p $(dir $@)
+	sed 's/CROSS_EVALUATORS = [0-9]*;/CROSS_EVALUATORS = $*;/' $< > $@
+	grep -q "CROSS_EVALUATORS = $*;" $@
+
+$(SIZE)/rule/%/dbg_tile/1_synth.v: $(SIZE)/rule/%/dbg_pkg.sv $(TILE_RTL) constraints/dbg_tile.func.sdc tools/synth.tcl
+	$(call synthesize_into,dbg_tile,$< $(filter-out rtl/dbg_pkg.sv,$(TILE_RTL)),constraints/dbg_tile.func.sdc,,,$(dir $@))
+
+$(SIZE)/rule/%/dbg_top/1_synth.v: $(SIZE)/rule/%/dbg_pkg.sv $(TOP_RTL) constraints/dbg_top.func.sdc tools/synth.tcl
+	$(call synthesize_into,dbg_top,$< $(filter-out rtl/dbg_pkg.sv,$(TOP_RTL)),constraints/dbg_top.func.sdc,$(SRAM_LIBS),dbg_tile,$(dir $@))
+
 # the account fed broken copies of the tile's inputs, each of which must fail
 size-test: $(SIZE)/dbg_tile/units.v $(TILE)/1_synth.v
 	CELL_LIBS="$(CELL_LIBS)" PYTHON=$(PYTHON) bash tests/cell_account/run.sh
