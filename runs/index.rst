@@ -164,3 +164,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      -
      - 8,254 (tile), 8,695 (top's own cells)
      - ``size-1.rst``
+   * - size-2
+     - both
+     - synthesis at SS of release 1.1's RTL, cells by unit, the size rule at
+       N = 2, 3 and 4, rates by lane, queue and entry count, no layout
+     - -35 (tile), synthesis estimate
+     -
+     -
+     -
+     -
+     - 5,971 (tile), 7,101 (top's own cells)
+     - ``size-2.rst``
