@@ -785,9 +785,11 @@ Size budget
 Release 1.0 synthesized to 55,144 cells a tile at N = 2 and 56,791 cells of
 the top's own, twice the planned 36,000 at N = 4 (about 24,000 at N = 2) and
 30,000 (run ``size-1``). Release 1.1 keeps the function, the ports, the
-clocks and every target, and must have at least a fifth fewer synthesized
-cells at each level: at most 44,100 in the tile and 45,400 in the top. The
-tables set what each unit has against what this specification needs of it.
+clocks and every target, and has at least a fifth fewer synthesized cells at
+each level: at most 44,100 in the tile and 45,400 in the top. It synthesizes
+to 41,946 cells a tile (7,230 registers) and 45,089 of the top's own (12,272
+registers), run ``size-2``. The tables set what each unit had against what
+this specification needs of it, and what release 1.1 does.
 
 Tile
 ^^^^
@@ -796,56 +798,42 @@ Tile
    :header-rows: 1
 
    * - unit
-     - release 1.0 (cells, registers)
+     - cells, 1.0 and 1.1
      - what the function needs
-     - change for release 1.1
-   * - corner evaluation
-     - 19,195, 2,815
-     - the plane at four corners for every pixel (two 36x23 products a
-       cycle); edge values only for partial pixels, which arrive at most once
-       every ``PARTIAL_CYCLES`` cycles
-     - six 23x23 edge products in every cycle, and the triangle's constants
-       (edge steps, gradients, reciprocals) carried through three stages, are
-       replaced by ceil(3 / ``PARTIAL_CYCLES``) pairs of edge products that
-       take one edge a cycle while the partial pixel is held, and by
-       constants read where they are used
+     - release 1.1
+   * - corner evaluation and edge products
+     - 19,195; 14,347
+     - the plane at four corners for every pixel; edge values only for
+       partial pixels, which arrive at most once every ``PARTIAL_CYCLES``
+       cycles
+     - one pair of plane products for every pixel, and one pair of edge
+       products (two from N = 5) that take one edge a cycle while a partial
+       pixel is held (Tile pipeline)
    * - crossing evaluators
-     - 14,719, 1,370
-     - N evaluators for the twelve edge and side pairs in ``PARTIAL_CYCLES``
-       cycles; a line crosses at most two sides of a square, so at most six
-       pairs give a candidate
-     - N evaluators are kept; where an evaluator can take a crossing pair
-       every two cycles, its multipliers are shared over them
+     - 14,719; 15,440
+     - N evaluators for the twelve edge and side pairs in
+       ``PARTIAL_CYCLES`` cycles
+     - unchanged, N evaluators taking one pair a cycle in order of edge
    * - vertex unit
-     - 5,456, 674
-     - the plane at each vertex, which is a constant of the triangle
-       (``z0 * 2^8 + gx * (x_k - x0) + gy * (y_k - y0)``, equal to the
-       candidate formula), for partial pixels only
-     - computed by the plane products in the cycles after a partial pixel's
-       corners, in which they are idle; only the in-pixel tests stay
+     - 5,456; 382
+     - the plane at each vertex, a constant of the triangle, for partial
+       pixels only
+     - taken from the plane products in their idle cycles after a partial
+       pixel, and only the in-pixel tests kept
    * - crossing operands
-     - 2,908, 1,280
-     - the start corners' edge values and depths, held for a partial pixel's
-       slots
-     - one copy instead of two
-   * - bounds reduction
-     - 4,227, 874
-     - minimum and maximum over corners, vertices and crossings, and the
-       13-cycle alignment of full pixels
-     - follows the evaluators' outputs
+     - 2,908; 1,312
+     - the start corners' edge values and depths and the triangle's
+       constants, held for a partial pixel's slots
+     - one chain of copies, each loaded once per partial pixel
    * - packet store
-     - 3,249, 2,944
+     - 3,249; 1,751
      - E entries of 368 bits
-     - E from the rate at the top (below)
-   * - sequencer, queue, pin registers
-     - 5,390, 1,198
-     - the pixel's offsets from the three vertices, the input queue of
-       ``TILE_QUEUE_DEPTH`` records
-     - unchanged
-
-Every change keeps the tile's latencies of the Latency section (13 cycles for
-a full pixel, 18 for a partial one), one full pixel a cycle, one partial pixel
-every ``PARTIAL_CYCLES`` cycles and results in input order.
+     - four entries (below)
+   * - reduction, sequencer, queue, pin registers
+     - 9,617; 8,714
+     - minimum and maximum over the candidates, the pixel's offsets from the
+       vertices, the input queue of ``TILE_QUEUE_DEPTH`` records
+     - unchanged in function
 
 Top
 ^^^
@@ -854,59 +842,55 @@ Top
    :header-rows: 1
 
    * - unit
-     - release 1.0 (cells, registers)
+     - cells, 1.0 and 1.1
      - what the function needs
-     - change for release 1.1
-   * - reduction lanes
-     - 14,374 in 16 lanes, 2,960
-     - enough lanes for the rate at N = 2 (below)
-     - twelve lanes; ``LANE_BITS`` stays 4, since it sets the tile's port
-       width, and lane numbers 12 to 15 are not used
-   * - retirement and crossbar
-     - 6,869, 800
-     - lanes open at most one a cycle, in ring order, and retire in that
-       order
-     - one lane retires a cycle, found by a retire pointer in place of the
-       age and bank matrix of all lane pairs, through one command register
-       with a valid for each bank
-   * - setup skid
-     - 1,340 registers in both skids
-     - bits 367:0 of a packet; bits 511:368 are reserved and ignored
-     - the setup skid holds 368 bits, and the SRAM's bits above 367 are
-       written as zero
-   * - dealer queue
-     - 1,847 registers
-     - the 9-cycle segment to the tile's input register, and a depth that
-       keeps the rate
-     - depth 2 in place of 4
-   * - broadcast and transport slices
-     - 2,963, 2,840
-     - one register slice each way between the center and every tile
-     - unchanged in this release, unless the layout shows that one broadcast
-       slice can serve two adjacent tiles
-   * - banks and their queues
-     - 12,642 with the queues
+     - release 1.1
+   * - lanes, retirement and crossbar
+     - 25,132; 15,213
+     - enough lanes for the rate (below), retirement of up to eight lanes a
+       cycle in opening order through the 8x8 crossbar
+     - sixteen lanes that fold eight inputs to one with shared tile orders,
+       and a retire pointer over the ring of lanes in place of an age matrix
+       of all lane pairs (Retirement and banks)
+   * - banks with their queues and SRAMs
+     - 12,642; 14,591
      - the model-checked read, merge and write pipeline with two-entry command
        and eviction queues
-     - unchanged
-   * - packet entries (E)
-     - 8 in every tile
-     - enough entries for the rate at N = 2 (below)
-     - four
+     - the replaced entry goes straight into its reserved eviction slot, and
+       the victim register goes; the crossbar's bank selection is counted
+       here now
+   * - dispatcher with the setup SRAMs
+     - 10,968; 9,688
+     - the 9-cycle segment to the tile's input register, a record queue deep
+       enough for the record rate, the 368 used bits of a packet
+     - a record queue of three entries in place of four, and a setup skid of
+       368 bits
+   * - register slices
+     - 2,963; 1,840
+     - one register slice each way between the center and every tile
+     - one broadcast slice for each pair of neighbouring tiles, and slices
+       that hold the complement, so that the scan flop's inverted output needs
+       no inverter
+   * - register file, eviction arbiter, front end, top itself
+     - 5,104; 3,775
+     - as specified
+     - the center input register holds the complement
 
 Derivation of L and E at N = 2. A lane lives from dealing to retirement: 5
 cycles to the tile's input register, 18 through the tile for a partial pixel,
 5 back to retirement, and the tile's sequencing of its other pixels of the
-record, about 28 cycles at the least. The workload run deals 1,732 records
-for 10,840 partial pixels, 6.3 a record, so at 1,333 partial pixels per 1,000
-cycles a record opens every 4.7 cycles and about six lanes are busy on
-average, with the rest taken by the spread of the tiles' queues. The workload
-run gives 1,267 partial pixels per 1,000 cycles with eight lanes, 1,318 with
-ten and 1,328 with twelve (run ``sizing-1``), so twelve are used. An entry
-lives from its allocation to the eighth tile's release; the workload run keeps
-the rate with three and four entries and falls to 1,183 with two, so four are
-used. The derivations for N = 4 in the sections on broadcast and lanes gave
-the release 1.0 sizes.
+record, about 28 cycles at the least. The workload's records hold 6.3 partial
+pixels on average, so at the tiles' rate a record opens every 4.7 cycles and
+about six lanes are busy, and twelve lanes would hold the workload (1,329
+partial pixels per 1,000 cycles). Corner traffic, four records of two partial
+pixels per triangle, opens a record every 1.5 cycles and would keep about 19
+lanes busy. Sixteen lanes, the most that the tile's 4-bit lane number allows,
+and a record queue of three hold it at 1,142 partial pixels per 1,000 cycles,
+release 1.0's figure (1,141). Twelve lanes give 856 and a queue of two gives
+800. An entry lives from its allocation to the eighth tile's release. Three
+entries hold the workload's rate, but every run of the top bench passes only
+from four, so four are used (run ``size-2``). The derivations for N = 4 in
+the sections on broadcast and lanes gave release 1.0's sizes.
 
 Floorplan
 ---------
