@@ -31,9 +31,7 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repair, setup before hold, with hold judged at the fast corner
-# a second setup pass takes up the ends that the first left as out of reach
-repair_timing -setup -setup_margin 10
+# repair, setup before hold, at both corners
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
 detailed_placement

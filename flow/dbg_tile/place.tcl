@@ -24,8 +24,6 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
-# a second pass takes up the ends that the first left as out of reach
-repair_timing -setup -setup_margin 10
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement

@@ -69,8 +69,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
-# repair, setup before hold, with hold judged at the fast corner
-repair_timing -setup -setup_margin 10
+# repair, setup before hold, at both corners
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
 detailed_placement

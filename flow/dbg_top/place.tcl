@@ -26,8 +26,6 @@ buffer_ports
 repair_design
 hold_test_mode
 detailed_placement
-# a second pass takes up the ends that the first left as out of reach
-repair_timing -setup -setup_margin 10
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement
