@@ -381,14 +381,19 @@ skew-%: layout
 	  > $(OWN)/skew_func_$*.log 2>&1; status=$$?; \
 	  grep -E "^(ok|FAIL|PEND|note)|spread|^clock skew " $(OWN)/skew_func_$*.log; exit $$status
 
-# the bank's merge-and-forward loop at SS, flat and as the top's sign-off sees it
+# the bank's merge-and-forward loop at SS, flat, and as the top's sign-off sees it from the routed
+# DEF, which the top's view extracts afresh in OpenROAD
 bank-loop: bank-loop-flat bank-loop-top
-bank-loop-%: layout
+BANK_LOOP_GREP = grep -E "^(FAIL|PEND|note|parasitics:|design:|banks:)|^bank loop [a-z]+( u_bank[0-9]+)?:|^outside the loop [a-z]+: worst"
+bank-loop-flat: layout
 	mkdir -p $(OWN)
-	$(FLAT_ENV) TILE_LIB=$(TILE)/dbg_tile_SS.lib VIEW=$* $(STA) -no_init -exit -threads 4 scripts/bank_loop.tcl \
-	  > $(OWN)/bank_loop_$*.log 2>&1; status=$$?; \
-	  grep -E "^(FAIL|PEND|note|parasitics:|design:|banks:)|^bank loop [a-z]+( u_bank[0-9]+)?:|^outside the loop [a-z]+: worst" \
-	    $(OWN)/bank_loop_$*.log; exit $$status
+	$(FLAT_ENV) VIEW=flat $(STA) -no_init -exit -threads 4 scripts/bank_loop.tcl \
+	  > $(OWN)/bank_loop_flat.log 2>&1; status=$$?; $(BANK_LOOP_GREP) $(OWN)/bank_loop_flat.log; exit $$status
+bank-loop-top: layout
+	mkdir -p $(OWN)
+	SRAM_LIBS="$(SRAM_LIBS)" TOP_DEF=$(TOP)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef TILE_LIB=$(TILE)/dbg_tile_SS.lib \
+	  SPEF_OUT=$(OWN)/bank_loop_top.spef VIEW=top $(OPENROAD) -no_init -exit -threads 4 scripts/bank_loop.tcl \
+	  > $(OWN)/bank_loop_top.log 2>&1; status=$$?; $(BANK_LOOP_GREP) $(OWN)/bank_loop_top.log; exit $$status
 
 vt-mix: layout
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) $(PYTHON) scripts/vt_mix.py
@@ -398,7 +403,9 @@ tile-utilization: layout
 
 # each check fed an input that must fail
 own-checks-test:
-	$(FLAT_ENV) TILE_DEF=$(TILE)/6_final.def SRAM_LIBS="$(SRAM_LIBS)" STA=$(STA) bash tests/own_checks/run.sh vt_mix utilization unlinked parasitics slack skew bank_loop
+	$(FLAT_ENV) TILE_DEF=$(TILE)/6_final.def TOP_DEF=$(TOP)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef \
+	  TILE_LIB=$(TILE)/dbg_tile_SS.lib STA=$(STA) OPENROAD=$(OPENROAD) bash tests/own_checks/run.sh \
+	  vt_mix utilization unlinked parasitics unannotated slack skew skew_limit skew_reference bank_loop bank_loop_parasitics
 
 
 clean:

@@ -19,20 +19,20 @@ if {$view ni {flat top}} {
   stop "VIEW $view is neither flat nor top"
 }
 
-# the loop is judged on routed parasitics only, so the SPEF files are required
-set required {TOP_NETLIST TOP_SPEF CELL_LIBS SRAM_LIBS}
+# the loop is judged on routed parasitics only, so the SPEF files or the routed DEF are required
+set required {CELL_LIBS SRAM_LIBS}
 if {$view eq "flat"} {
-  lappend required TILE_NETLIST TILE_SPEF
+  lappend required TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF
 } else {
-  lappend required TILE_LIB
+  lappend required TOP_DEF TILE_LEF TILE_LIB PLATFORM_DIR SPEF_OUT
 }
 foreach name $required {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
 }
-foreach name [lsearch -all -inline -not $required *_LIBS] {
-  if {![file readable $::env($name)]} {
+foreach name [lsearch -all -inline -not $required {*_LIBS}] {
+  if {$name ne "SPEF_OUT" && ![file readable $::env($name)]} {
     stop "$::env($name) can't be read"
   }
 }
@@ -46,9 +46,12 @@ if {$view eq "flat"} {
   source [file join [file dirname [info script]] flat_read.tcl]
 }
 
-# top: the routed top with the tile's Liberty view, as the top's sign-off timing sees it
+# top: the routed top with the tile's Liberty view, read as the top's sign-off timing reads it
 if {$view eq "top"} {
   set session "func SS"
+  if {[info commands ::ord::get_db] eq ""} {
+    stop "the top's view reads the routed DEF and needs the layout database of OpenROAD"
+  }
 
   proc capture {command} {
     sta::redirect_string_begin
@@ -65,26 +68,41 @@ if {$view eq "top"} {
   if {![file readable $sdc]} {
     stop "$sdc can't be read"
   }
-  foreach lib [concat $::env(CELL_LIBS) $::env(SRAM_LIBS) $::env(TILE_LIB)] {
-    if {![file readable $lib]} {
-      stop "$lib can't be read"
+  set platform $::env(PLATFORM_DIR)
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef $::env(TILE_LEF)]
+  foreach file [concat $lefs $::env(CELL_LIBS) $::env(SRAM_LIBS) $::env(TILE_LIB)] {
+    if {![file readable $file]} {
+      stop "$file can't be read"
     }
+  }
+  foreach lef $lefs {
+    capture [list read_lef $lef]
+  }
+  foreach lib [concat $::env(CELL_LIBS) $::env(SRAM_LIBS) $::env(TILE_LIB)] {
     capture [list read_liberty $lib]
   }
   puts "note: the SRAMs are timed from their typical view at corner SS, so paths through them are estimates"
 
-  read_verilog $::env(TOP_NETLIST)
-  set link_text [capture {link_design dbg_top}]
+  # The mean clock arrival that port budgets count from leaves the SRAMs and tiles out only where a
+  # layout database tells macros apart. Read from the netlist, it took their clock pins in, and the
+  # rasterizer inputs counted from a register clocked 1.4 ps later than in sign-off.
+  capture [list read_def $::env(TOP_DEF)]
 
-  # taps and fill have no timing view, every other missing cell fails
+  # every instance but taps and fill has a timing view
   set unlinked {}
-  foreach {line module} [regexp -all -inline {module (\S+) not found} $link_text] {
-    if {![regexp {^(TAPCELL|FILLER|DECAPx)\S*_ASAP7_75t_} $module] && $module ni $unlinked} {
-      lappend unlinked $module
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [[$inst getMaster] getName] 1
+  }
+  foreach master [dict keys $masters] {
+    if {![regexp {^(TAPCELL|FILLER|DECAPx)\S*_ASAP7_75t_} $master] && ![llength [get_lib_cells -quiet */$master]]} {
+      lappend unlinked $master
     }
   }
-  foreach module $unlinked {
-    puts "FAIL $session: instances of $module have no timing view"
+  foreach master $unlinked {
+    puts "FAIL $session: instances of $master have no timing view"
   }
   set tiles [get_cells -filter "ref_name == dbg_tile" *]
   if {[llength $tiles] != 8 || [llength [get_lib_cells -quiet */dbg_tile]] != 1} {
@@ -94,21 +112,33 @@ if {$view eq "top"} {
   if {[llength $unlinked]} {
     stop "$session: design not fully linked"
   }
-  puts "design: dbg_top with [llength $tiles] dbg_tile views from $::env(TILE_LIB), [llength [get_cells *]] instances, corner SS, mode func, clocks propagated"
+  puts "design: dbg_top from $::env(TOP_DEF) with 8 dbg_tile views from $::env(TILE_LIB), [llength [get_cells *]] instances, corner SS, mode func, clocks propagated"
 
-  # parasitics that don't fit the netlist would give wrong timing
-  set text [capture [list read_spef $::env(TOP_SPEF)]]
-  set warnings [regexp -all -line {^Warning} $text]
-  if {$warnings} {
+  # Parasitics extracted afresh with the kit's rules and the platform's via resistances. The router's
+  # own extraction reads small nets with 10 to 40% more capacitance, and put the rasterizer inputs
+  # 1.7 ps below the sign-off reading.
+  capture [list source $platform/setRC.tcl]
+  capture [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules]
+  capture [list write_spef $::env(SPEF_OUT)]
+  set text [capture [list read_spef $::env(SPEF_OUT)]]
+  if {[regexp -all -line {^Warning} $text]} {
     puts [string range $text 0 2000]
-    stop "$session: $warnings warning(s) reading $::env(TOP_SPEF)"
+    stop "$session: warnings reading $::env(SPEF_OUT)"
   }
-  set annotation [capture {report_parasitic_annotation}]
-  if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
-    puts $annotation
-    stop "$session: parasitic annotation not read"
+  puts "parasitics: dbg_top extracted from $::env(TOP_DEF) into $::env(SPEF_OUT)"
+
+  # drivers left out of the parasitics must have no load, as in the flat view
+  source [file join [file dirname [info script]] parasitic_annotation.tcl]
+  if {[catch {drivers_without_parasitics} annotation]} {
+    stop "$session: $annotation"
   }
-  puts "parasitics: dbg_top from $::env(TOP_SPEF), $unannotated driver(s) without parasitics"
+  set loaded [dict get $annotation loaded]
+  set partial [dict get $annotation partial]
+  puts "parasitics: [dict get $annotation unannotated] driver(s) without parasitics, [llength $loaded] of them with a load, $partial partly annotated"
+  report_unloaded_drivers $annotation "parasitics:   no load "
+  if {[llength $loaded] || $partial} {
+    stop "$session: [llength $loaded] loaded driver(s) without parasitics and $partial partly annotated, such as [lindex [concat $loaded [dict get $annotation partial_examples]] 0]"
+  }
 
   # port budgets follow the built tree, as in sign-off
   set ::clock_tree_built 1

@@ -2,8 +2,11 @@
 set ports_timed 0
 source [file join [file dirname [info script]] flat_read.tcl]
 
-# the specification's skew across both levels, in ps
+# the specification's skew across both levels, in ps, which SKEW_LIMIT can lower but not raise
 set limit 120.0
+if {[info exists ::env(SKEW_LIMIT)] && $::env(SKEW_LIMIT) ne ""} {
+  set limit [expr {min($limit, double($::env(SKEW_LIMIT)))}]
+}
 
 if {$clocks ne "propagated"} {
   puts "FAIL $session: clocks are ideal, so no skew can be measured"
@@ -74,26 +77,27 @@ foreach clock [all_clocks] {
     puts [format "  %-8s %8d %8.1f %8.1f %8.1f" $group [llength $values] \
       [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
   }
-  puts [format "%s %s: spread %.1f ps over %d registers, from %s (%.1f) to %s (%.1f)" \
-    $session $name [expr {[lindex $highest 0] - [lindex $lowest 0]}] [llength $pins] \
-    [lindex $lowest 1] [lindex $lowest 0] [lindex $highest 1] [lindex $highest 0]]
 
-  # pairs inside one level or copy differ by no more than that group's spread
+  # The spread over every register of both levels bounds the skew of any pair, within a level or
+  # across a tile boundary, so it is the figure held to the limit. The rest is detail.
+  set spread [expr {[lindex $highest 0] - [lindex $lowest 0]}]
+  set line [format "%s %s: skew across the hierarchy %.1f ps, the spread over %d registers of both levels from %s (%.1f) to %s (%.1f), against %.0f ps" \
+    $session $name $spread [dict size $arrivals] [lindex $lowest 1] [lindex $lowest 0] [lindex $highest 1] [lindex $highest 0] $limit]
+  if {$spread > $limit} {
+    fail clock_skew_${name}_$corner $line
+  } else {
+    pass $line
+  }
+
   foreach group [lsort -dictionary [dict keys $groups]] {
     set values [dict get $groups $group]
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    set line [format "%s %s: spread inside %s %.1f ps, which bounds its pairs, against %.0f ps" \
-      $session $name $group $spread $limit]
-    if {$spread > $limit} {
-      fail clock_skew_${name}_${corner}_$group $line
-    } else {
-      pass $line
-    }
+    puts [format "  %s %s: spread inside %s %.1f ps" $session $name $group \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   }
 
   # pairs across a tile boundary, registers of this clock only
   if {[llength [dict keys $groups u_tile*]] == 0} {
-    pass "$session $name: no tile register on this clock"
+    puts "  $session $name: no tile register on this clock"
     continue
   }
   set worst ""
@@ -119,13 +123,8 @@ foreach clock [all_clocks] {
     continue
   }
   lassign $worst skew launch capture pin
-  set line [format "%s %s: worst pair across a tile boundary %.1f ps, from %s to %s through %s, against %.0f ps" \
-    $session $name $skew $launch $capture $pin $limit]
-  if {abs($skew) > $limit} {
-    fail clock_skew_${name}_${corner}_boundary $line
-  } else {
-    pass $line
-  }
+  puts [format "  %s %s: worst pair across a tile boundary %.1f ps, from %s to %s through %s" \
+    $session $name $skew $launch $capture $pin]
 }
 
 finish "clock skew $session"

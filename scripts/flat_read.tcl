@@ -155,18 +155,42 @@ if {$::env(TILE_SPEF) ne ""} {
   }
   puts "parasitics: every dbg_tile copy from $::env(TILE_SPEF)"
 }
-set annotation [capture {report_parasitic_annotation}]
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially} $annotation -> partial]} {
-  puts $annotation
-  puts "FAIL $session: parasitic annotation not read"
+if {$::env(TOP_SPEF) ne "" || $::env(TILE_SPEF) ne ""} {
+  puts "note: parasitics are the router's extraction, which reads short nets with more capacitance than the sign-off command's, so hold can read a few ps better here"
+}
+
+# Drivers left out of the parasitics must have no load. Such an output (an adder's unused carry or
+# sum, an SRAM read bit that no logic takes) has no wire to extract and starts no path, and its
+# cell's other arcs do not depend on it, so it is timed with no wire and nothing is lost.
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
+if {[catch {drivers_without_parasitics} annotation]} {
+  puts "FAIL $session: $annotation"
+  puts "flat $session: FAIL, parasitic annotation not read"
   exit 1
 }
-puts "parasitics: $unannotated driver(s) without parasitics, $partial partly annotated"
+set unannotated [dict get $annotation unannotated]
+set loaded [dict get $annotation loaded]
+set partial [dict get $annotation partial]
+puts "parasitics: $unannotated driver(s) without parasitics, [llength $loaded] of them with a load, $partial partly annotated"
+report_unloaded_drivers $annotation "parasitics:   no load "
+if {$::env(TOP_SPEF) ne "" && $::env(TILE_SPEF) ne ""} {
+  foreach name [lrange [concat $loaded [dict get $annotation partial_examples]] 0 9] {
+    puts "  lacks parasitics on a loaded net: $name"
+  }
+  if {[llength $loaded] || $partial} {
+    puts "FAIL $session: [llength $loaded] loaded driver(s) without parasitics and $partial partly annotated"
+    puts "flat $session: FAIL, parasitics don't cover the netlist"
+    exit 1
+  }
+  pass "$session: every driver with a load has parasitics"
+} else {
+  puts "note: loaded drivers without parasitics are not judged, since a level's parasitics were not given"
+}
 
 # constraints of the mode, with port budgets that follow the tree as in sign-off where ports are timed
 if {$clocks eq "propagated" && $ports_timed} {
   set ::clock_tree_built 1
+  puts "note: the mean clock arrival that port budgets count from also takes the SRAMs' clock pins, which the sign-off command leaves out, so ports may count from another register"
 }
 set sdc_text [capture [list source $sdc]]
 foreach line [regexp -all -inline -line {^Warning.*$} $sdc_text] {

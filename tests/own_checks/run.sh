@@ -2,6 +2,7 @@
 set -u
 OUT=${OUT:-build/own_checks}
 STA=${STA:-sta}
+OPENROAD=${OPENROAD:-openroad}
 PYTHON=${PYTHON:-python3}
 mkdir -p $OUT
 cases=${*:-vt_mix utilization unlinked parasitics}
@@ -34,6 +35,22 @@ expect_pass() {
     echo "MISSED $name: failed on the untouched input (exit $status)"
     missed=$((missed + 1))
   fi
+}
+
+# a SPEF without the parasitics of its first net from a cell to cells
+drop_loaded_net() {
+  $PYTHON - "$1" "$2" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+for block in re.finditer(r"^\*D_NET .*?^\*END\n", text, re.M | re.S):
+    pins = re.findall(r"^\*([IP]) \S+ ([IOB])", block.group(0), re.M)
+    if ("I", "O") in pins and ("I", "I") in pins and all(kind == "I" for kind, _ in pins):
+        print("dropped", block.group(0).split()[1], file=sys.stderr)
+        text = text[:block.start()] + text[block.end():]
+        break
+open(sys.argv[2], "w").write(text)
+PY
 }
 
 # every RVT cell of the tile swapped for its SLVT twin
@@ -78,7 +95,7 @@ PY
         $STA -no_init -exit -threads 4 scripts/flat_timing.tcl
       ;;
     skew)
-      # one tile register clocked through twelve more buffers, with the top and boundary rows pending so that the tile's own spread must fail
+      # one tile register clocked through twelve more buffers, so that the spread across the hierarchy must fail
       $PYTHON - $TILE_NETLIST $OUT/tile_late_clock.v <<'PY'
 import re
 import sys
@@ -92,18 +109,44 @@ chain = "".join(f" wire clk_late_{i};\n BUFx2_ASAP7_75t_R clk_late_buffer_{i} (.
 last = text.rindex("endmodule")
 open(sys.argv[2], "w").write(text[:last] + chain + text[last:])
 PY
-      printf "%s\n" clock_skew_clk_SS_dbg_top clock_skew_clk_SS_boundary clock_skew_clk_reg_SS_dbg_top > $OUT/skew_pending
+      : > $OUT/skew_pending
       expect_fail skew env TILE_NETLIST=$OUT/tile_late_clock.v TILE_SPEF= PENDING=$OUT/skew_pending CORNER=SS MODE=func \
         CLOCKS=propagated $STA -no_init -exit -threads 4 scripts/clock_skew.tcl
       ;;
     bank_loop)
       # a bank pattern that matches no instance
-      expect_fail bank_loop env VIEW=top BANKS='u_banks*' TILE_LIB=${TILE_LIB:-build/dbg_tile/dbg_tile_SS.lib} \
-        $STA -no_init -exit -threads 4 scripts/bank_loop.tcl
+      expect_fail bank_loop env VIEW=top BANKS='u_banks*' SPEF_OUT=$OUT/bank_loop.spef TOP_DEF=$TOP_DEF TILE_LEF=$TILE_LEF TILE_LIB=$TILE_LIB \
+        $OPENROAD -no_init -exit -threads 4 scripts/bank_loop.tcl
+      ;;
+    unannotated)
+      # the parasitics of one loaded net left out of the tile's SPEF, so every copy has a loaded driver without them
+      drop_loaded_net $TILE_SPEF $OUT/tile_missing_net.spef
+      expect_fail unannotated env TILE_SPEF=$OUT/tile_missing_net.spef CORNER=SS MODE=func CLOCKS=ideal \
+        $STA -no_init -exit -threads 4 scripts/flat_timing.tcl
+      ;;
+    bank_loop_parasitics)
+      # the top's DEF with the wires of one loaded net taken out, so that extraction leaves it bare
+      $PYTHON - $TOP_DEF $OUT/top_unrouted_net.def <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+start = text.index("\n    - ", text.index("\nNETS ")) + 1
+end = text.index(";\n", start) + 2
+net = text[start:end]
+print("unrouted", net.split()[1], file=sys.stderr)
+open(sys.argv[2], "w").write(text[:start] + net[:net.index("\n      + ROUTED")] + " ;\n" + text[end:])
+PY
+      expect_fail bank_loop_parasitics env VIEW=top SPEF_OUT=$OUT/bank_loop_parasitics.spef TOP_DEF=$OUT/top_unrouted_net.def TILE_LEF=$TILE_LEF TILE_LIB=$TILE_LIB \
+        $OPENROAD -no_init -exit -threads 4 scripts/bank_loop.tcl
+      ;;
+    skew_limit)
+      # the untouched layout held to half the specification's limit
+      : > $OUT/skew_pending
+      expect_fail skew_limit env SKEW_LIMIT=60 PENDING=$OUT/skew_pending CORNER=SS MODE=func \
+        CLOCKS=propagated $STA -no_init -exit -threads 4 scripts/clock_skew.tcl
       ;;
     skew_reference)
-      printf "%s\n" clock_skew_clk_SS_dbg_top clock_skew_clk_SS_boundary clock_skew_clk_reg_SS_dbg_top > $OUT/skew_pending
-      expect_pass skew_reference env TILE_SPEF= PENDING=$OUT/skew_pending CORNER=SS MODE=func \
+      : > $OUT/skew_pending
+      expect_pass skew_reference env PENDING=$OUT/skew_pending CORNER=SS MODE=func \
         CLOCKS=propagated $STA -no_init -exit -threads 4 scripts/clock_skew.tcl
       ;;
     *)
