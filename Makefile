@@ -114,7 +114,7 @@ top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/dbg_top/cts.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/dbg_top/cts.tcl $(wildcard $(LAYOUT_HOOKS)/hold_repair.tcl)
 	$(call layout,dbg_top,flow/dbg_top/cts.tcl,4_cts)
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/dbg_top/route.tcl

@@ -210,7 +210,7 @@ proc eco_repair {stage} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 3
+  repair_timing -hold -hold_margin 0
   hold_unchanged_cells $masters LOCKED
   detailed_placement
   hold_unchanged_cells $masters PLACED

@@ -71,7 +71,11 @@ report_stage 4_cts_tree
 
 # repair, setup before hold, at both corners
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+# Hold is repaired to the constraints' own uncertainty and no further, because the delay that it
+# adds on the rasterizer inputs comes off their setup at SS about 2.4 times over.
+if {![run_hook hold_repair]} {
+  repair_timing -hold -hold_margin 0
+}
 detailed_placement
 check_placement
 

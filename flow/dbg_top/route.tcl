@@ -25,7 +25,7 @@ report_stage 5_1_groute
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental
 check_placement

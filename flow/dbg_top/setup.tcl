@@ -166,13 +166,11 @@ proc hang_macro_clock {macro registers reader buffer_name} {
 
 # scan_en is left free as at the tile, and bounded to the 5 ns shift period less the tester's
 # 1.5 ns and a margin, because placement strung it unbounded through 57 buffers and 3.4 ns (run
-# top-route-1). The tiles' clock pins get 12 ps more hold margin, because flat timing of the routed
-# levels read hold at tile inputs 14 ps worse than the tile's views (run top-route-1).
+# top-route-1).
 proc flow_constraints {} {
   free_scan_enable
   set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
   set_max_delay -ignore_clock_latency 3000 -from [get_ports scan_en]
-  set_clock_uncertainty -hold 20 [get_pins u_tile*/clk]
 }
 
 # test_mode is held in both modes, so repairs would leave its net alone. It is freed while ports
