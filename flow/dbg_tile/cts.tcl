@@ -23,6 +23,13 @@ if {![run_hook clock_tree]} {
 }
 set_propagated_clock [all_clocks]
 
+# The corner stage's clock comes one buffer later than the tree gives it, because its 61-bit sums and
+# their clamp are the tile's longest paths (1 ps short after routing), while the stages that read it
+# have some 200 ps in hand and its hold some 36 ps.
+set corner_gate [get_cells u_corner.u_corner_gate.u_icg]
+set corner_clock [get_nets -of_objects [get_pins -of_objects $corner_gate -filter "direction == output"]]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $corner_clock -buffer_name corner_skew -net_name corner_skew
+
 # constraints read again with the tree built, so that port budgets count from the mean register
 # arrival
 set ::clock_tree_built 1
