@@ -175,3 +175,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      -
      - 5,971 (tile), 7,101 (top's own cells)
      - ``size-2.rst``
+   * - area-layout-1
+     - both
+     - GDS, release 1.1's RTL on the new outline, sign-off slack and
+       electrical groups
+     - +4.0 (tile), +7.2 (top), sign-off
+     - 0
+     - +7.6 (tile), +9.3 (top), sign-off
+     -
+     -
+     -
+     - ``area-layout-1.rst``
