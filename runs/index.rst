@@ -186,3 +186,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      -
      -
      - ``area-layout-1.rst``
+   * - repair-1
+     - dbg_top
+     - GDS of release 1.0's RTL with the hold repairs changed, sign-off slack
+       and electrical groups
+     - +18.5 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     -
+     - 0
+     -
+     - ``repair-1.rst``
