@@ -138,18 +138,164 @@ Each rate run prints ``TRAFFIC_partial_pixels_per_kcycle`` and
 ``TRAFFIC_records_per_kcycle`` over the window from a fifth to nine tenths of
 its records, as the workload run does.
 
+Surviving mutants
+-----------------
+
+On release 1.1's RTL the sign-off command's mutant check passes its bars with
+the locked benches alone: 27 of 30 and 20 of 20 at the tile, 27 of 30 and 17
+of 20 at the top. One mutant of the tile's draw survives, and six of the
+top's, five of which lie in tile RTL. Each is believed to change no output
+under the inputs that the specification allows, so no bench can catch it. The
+table gives the reason and what proves it. Tile numbers are those of the
+tile's draw, top numbers those of the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - status
+   * - tile 2 (all)
+     - the edge unit's ``second_phase`` loses its reset
+     - unobservable: states equal after two reset cycles, and every tile
+       reset lasts at least 15; argued from the RTL, the checker gave no
+       answer
+   * - top 4 (all)
+     - tile 0's ``order_near`` select bit 1 inverted (``dbg_bounds_reduce``)
+     - unobservable by the crossing rule; argued, the checker gave no answer
+   * - top 6 (all)
+     - bit 29 of tile 7's negative saturation of ``E_2(c00)`` stuck at 1
+       (``dbg_edge_unit``)
+     - unobservable: proved by the equivalence checker on the value's
+       readers, with the register paths read from the RTL
+   * - top 13 (all)
+     - tile 6's release slice stuck at 1 (``dbg_top``)
+     - open: believed unobservable, not proved
+   * - top 91 (control)
+     - bank 4's ``write_valid`` reset to 1 (``dbg_bank``)
+     - unobservable: extra writes only in and one cycle after reset, all
+       overwritten by the initialization walk; argued from the RTL
+   * - top 103 (control)
+     - tile 5's origin gate always enabled (``dbg_pixel_sequencer``)
+     - unobservable: the extra loads are never read; argued from the RTL,
+       the checker gave no answer
+   * - top 105 (control)
+     - tile 0's ``slot_plane`` stuck at 1 (``dbg_corner_eval``)
+     - unobservable with resets of 15 cycles: every read of the plane delay
+       line falls on its own sample's arrival; argued from the RTL, the
+       checker's difference needs core_rst pulses of one cycle
+
+Where the checker was tried on a whole tile, the mutated RTL was synthesized
+and compared with the tile's RTL from a reset of three cycles, with free
+registers and ``scan_en`` and ``test_mode`` held at 0. That set-up proves the
+unchanged RTL equal to itself in 35 s. For mutants 2 (with the wrapper
+below), 4 and 103 it ended with no answer (exit 2) after 300 to 600 s,
+since the mutated registers hold other values than the original's between
+reads and no register relation covers that. For mutant 105 it found a
+difference (exit 1), which needs resets shorter than the top gives. No
+answer is not a proof, so these rest on the readings below. Each mutated
+copy of the tile (2, 4, 6, 103, 105) also passes every run of the tile bench
+in Verilator (seed 1).
+
+Mutant 2 makes ``second_phase`` take ``first_phase`` in a reset cycle, in
+place of 0. The register only opens the clock gates of the stored edge
+values, and the reset opens those gates too. At the first reset edge
+``first_phase`` is cleared and ``second_phase`` may take 1. At the second it
+takes the cleared ``first_phase``, and from then on every register is equal.
+A difference therefore needs a reset of exactly one cycle. A tile's
+``core_rst`` comes from ``rst_n`` through the reset pipeline, so it lasts at
+least 15 cycles (Specification, Clocks and resets). The whole-tile check was
+also run with a wrapper that lengthens every ``core_rst`` pulse by one cycle
+(``tests/mutants/tile_reset_stretch.sv``), and gave no answer in 600 s.
+
+Mutant 4 turns the near-corner select of ``pick_low`` and ``pick_high`` into
+``order_highest`` (with ``corner_x_first``) or ``order_lowest`` (without).
+The argument of release 1.0 holds unchanged. With the lowest corner inside,
+both designs pick it. With it outside, every inside corner lies at or above
+an accepted crossing on a side next to a lower corner, so the pixel's ``LO``
+is the least crossing candidate in both designs, and ``HI`` follows by
+symmetry. It rests on the crossing evaluators meeting the specification's
+crossing rule, which the benches check.
+
+Mutant 6 stores ``E_2(c00)`` as -1.5 * 2^30 in place of -2^31 when the value
+saturates negative. Its readers are the corner sign (bit 31, unchanged), the
+crossing evaluators' side test and start value, and the inside tests of the
+crossings of edges 0 and 1 on the top and left sides. ``|dy|`` and ``|dx|``
+are below 2^22, so a step along a side is below 2^30 and neither side from
+``c00`` is crossed by edge 2. The start value is then never used, because the
+scale stage loads only for a crossed side, and what a reset passes on from
+it is reloaded before the next valid read. In the inside test
+``256 E + T s`` stays below about -2^37 in both designs for ``T`` in [0, 1], so
+the test fails in both. The checker proved this for all inputs on a module
+of the RTL's own lines (the saturation, the clamp of ``T``, the two products
+and ``test_first``) against the mutated copy (``tests/mutants``, equivalent,
+exit 0, 4 s). Set to bit 30 instead, the same check fails (exit 1), since
+-2^30 lets the test pass.
+
+Mutant 13 holds tile 6's release slice at 1, so the broadcast keeps clearing
+tile 6's hold on the entry that tile 6 released last. With four entries,
+when tile 6 is the slowest tile the pointer allocates an entry again soon
+after tile 6 releases it, and that new use then loses tile 6's hold. The
+result is wrong only if the entry is allocated a third time, and its packet
+reaches tile 6, before tile 6 reads the second use's last record. Tile 6
+must then still be reading the second use some ten cycles (the release and
+broadcast paths) after its previous release, while the other seven have
+released that use. The dealing rotations keep every tile's partial-pixel
+count within one of the others, and release 1.0's lagging-tile case measured
+tile 6 up to 15 cycles behind the last other tile without catching it. It is believed
+unobservable, which is argued, not proved.
+
+Mutant 91 resets bank 4's ``write_valid`` to 1. The argument of release 1.0
+holds: the bank then writes its SRAM during the reset and in the cycle after
+it, every other reader of ``write_valid`` is held off by the reset, and one
+cycle after the reset every flop is equal. The SRAM differs only at indices
+that the initialization walk writes with zero before any read.
+
+Mutant 103 opens the sequencer's origin gate in every cycle, so the origin
+takes the offset of vertex 2 whenever no pixel is read and no partial pixel
+is in its first phase. The origin (``offset_x[0]`` and ``offset_y[0]``) is
+read by the corner evaluator's first stage with ``pixel_valid`` or phase 1
+or 2, and in phase 0 by the edge unit and the vertex unit's inside test.
+``pixel_valid`` follows ``read_pixel`` by one cycle, and each phase follows
+the one before it by one cycle, so every read comes one cycle after a load
+that both designs make with the same select. Reset opens every gate, so
+registers loaded during a reset may differ, but their valid flags are
+cleared and they are reloaded before the next valid read.
+
+Mutant 105 holds ``slot_plane`` at 1, so the plane candidates move down
+their delay line in every cycle instead of with their pixel. Nothing else
+reads ``slot_plane``, so the corner registers and vertex values that the
+pick takes are the same in both designs, and ``plane_full`` is an ungated
+shift register in both. A pick of cycle t therefore reaches stage s at
+t + s in both designs, and only the original holds it there. A full pixel
+reads ``plane_low[ALIGN]`` and a partial pixel ``plane_low[PARTIAL_PLANE]``
+exactly when its own pick arrives (``PARTIAL_PLANE = ALIGN - PICK_SLOT``),
+before any later pick, so both designs read the same value.
+
+The checker's difference for mutant 105 lies on ``res_zmax`` while
+``res_valid`` is 0, in frame 129 of its search (a repeat with a waveform
+found one in frame 99). Its inputs pulse ``core_rst`` for single cycles in
+mid-traffic. A reset opens every gate, so the accumulator and the result
+register load from plane stages whose contents differ, and the result
+register then holds that value until the next result. Every stage of the
+delay line also loads in every reset cycle in the original, so after about
+nine reset cycles (``ALIGN`` = 6 stages, the accumulator and the result
+register) both designs hold the same values. A tile reset lasts at least 15
+cycles, so the difference cannot arise inside the top.
+
+The same mechanism limits the readings of mutants 6 and 103. A value that
+differs when a reset begins can reach ``res_zmin`` and ``res_zmax`` through
+gates that the reset opens, so those readings hold for resets longer than
+the path from the changed register to the result register. During a reset
+the origin loads in both designs and the edge values are cleared by the
+cleared phases, but the lengths of those paths were not counted against
+the 15 cycles.
+
 Known gaps
 ----------
 
 These are not checked by any bench yet:
 
-* Four mutants of the top survive (run record ``mutants-4``). Three are shown
-  there to change no port: a corner-order select of tile 0's bounds reduction
-  (argued from the crossing rule, not proved by a tool), a lost reset of tile
-  7's ``first_valid`` and bank 4's ``write_valid`` reset to 1 (both covered by
-  the reset, cycle by cycle). Tile 6's release slice stuck at 1 needs tile 6
-  to lag the others by more than the time to re-broadcast an entry, which no
-  stream has reached; it is believed unobservable, not proved.
 * The ``flush_done`` sweep and the write-over-reset sweeps run at one phase
   relation of ``clk`` and ``clk_reg``, that of the bench's clocks.
 * The reuse bench cannot see a packet-store read up to three cycles after
@@ -162,11 +308,8 @@ These are not checked by any bench yet:
   so the dealing rotation never splits a record across the two halves of a
   lane's first fold, and the compare between the halves is not exercised by
   them.
-* One tile mutant survives (run record ``mutants-3``): the far corner's clamp
-  in ``pick_low`` stuck, which is equivalent at the ports because the clamp's
-  only reader takes the minimum with a value that is never larger. The
-  combinational part is proved by the equivalence checker, the single reader
-  and common enable are read from the RTL.
+* Mutant 13 of the top's draw, which survives and is not proved
+  unobservable (Surviving mutants above).
 
 Coverage
 --------
