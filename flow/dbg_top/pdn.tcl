@@ -13,8 +13,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # pitches the drop was 3.6% (run top-route-1), and at these 1.58% (run top-route-2).
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 30.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 30.0 -offset 6.0
+# M8 and M9 every 15 um, because the tiles of release 1.1 draw 19% more power on 28% less area: at
+# 30 um the drop at the tiles was 2.46% (run record-1.1), at 15 um 0.88%, at the bank SRAMs
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 15.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 15.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
