@@ -197,3 +197,13 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      -
      - ``repair-1.rst``
+   * - record-1.1
+     - both
+     - GDS and whole sign-off of release 1.1's RTL from a fresh clone
+     - +5.9 (tile), +9.2 (top), sign-off
+     - 0
+     - +7.0 (tile), +6.2 (top), sign-off
+     -
+     - 0
+     - 7,487 (tile)
+     - ``record-1.1.rst``
