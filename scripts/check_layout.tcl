@@ -264,7 +264,8 @@ if {$level eq "dbg_top"} {
     }
     foreach ram $rams {
       lassign $ram x0 x1 y0 y1 orient name
-      if {$edge eq "north" && abs($y1 - $core_high) > 0.01} {
+      # a setup SRAM lies on the 48 nm M4 track grid, which the north edge need not
+      if {$edge eq "north" && ($y1 > $core_high + 0.001 || $y1 < $core_high - 0.049)} {
         fail macros "$kind SRAM $name is not at the north edge"
       }
       if {$edge eq "south" && abs($y0 - $core_low) > 0.01} {

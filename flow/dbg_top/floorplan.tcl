@@ -87,11 +87,26 @@ set setup_master [$db findMaster fakeram7_64x256]
 set setup_width [expr {[$setup_master getWidth] / 1000.0}]
 set setup_height [expr {[$setup_master getHeight] / 1000.0}]
 set dispatcher_gap 24.0
+# place_macro moves an SRAM onto the M4 track grid (48 nm); the core's north edge need not lie on
+# that grid (a tile is 606 rows high), so an SRAM that the grid lifts above the core is moved one
+# track down and lies within 48 nm below the edge
 set setup_y [expr {$edge_margin + $tile_height - $setup_height}]
-place_macro -macro_name [lindex $setup_rams 0] -orientation MY \
-  -location [list [snap [expr {$center_middle - $dispatcher_gap / 2 - $setup_width}] $site_width] $setup_y]
-place_macro -macro_name [lindex $setup_rams 1] -orientation R0 \
-  -location [list [snap [expr {$center_middle + $dispatcher_gap / 2}] $site_width] $setup_y]
+set core_top [expr {$edge_margin + $tile_height}]
+foreach name $setup_rams orient {MY R0} x [list \
+    [snap [expr {$center_middle - $dispatcher_gap / 2 - $setup_width}] $site_width] \
+    [snap [expr {$center_middle + $dispatcher_gap / 2}] $site_width]] {
+  place_macro -macro_name $name -orientation $orient -location [list $x $setup_y]
+  set top [expr {[[[$block findInst $name] getBBox] yMax] / 1000.0}]
+  if {$top > $core_top + 1e-6} {
+    [$block findInst $name] setPlacementStatus PLACED
+    place_macro -macro_name $name -orientation $orient -location [list $x [expr {$setup_y - 0.048}]]
+    set top [expr {[[[$block findInst $name] getBBox] yMax] / 1000.0}]
+  }
+  if {$top > $core_top + 1e-6 || $top < $core_top - 0.048 - 1e-6} {
+    error [format "floorplan: setup SRAM %s ends at %.3f um, not within 48 nm below the core's north edge at %.3f um" $name $top $core_top]
+  }
+  puts [format "floorplan: setup SRAM %s ends %.3f um below the core's north edge" $name [expr {$core_top - $top}]]
+}
 
 # bank SRAMs along the south edge, in four pairs facing a shared logic channel
 set bank_rams [lsort -dictionary [lmap inst [$block getInsts] {
