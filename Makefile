@@ -22,7 +22,8 @@ CELL_LIBS_FF := $(subst _SS_,_FF_,$(CELL_LIBS))
 export CELL_LIBS CELL_LIBS_FF
 
 design_files = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json)
-FLOW_COMMON := flow/common.tcl flow/scan.tcl
+# the hooks that every stage or every clock-tree stage runs count as the flow's own files
+FLOW_COMMON := flow/common.tcl flow/scan.tcl $(wildcard $(LAYOUT_HOOKS)/repair_settings.tcl $(LAYOUT_HOOKS)/clock_tree.tcl)
 
 TILE := build/dbg_tile
 TOP := build/dbg_top
