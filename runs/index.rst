@@ -207,3 +207,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 7,487 (tile)
      - ``record-1.1.rst``
+   * - closure-1.1
+     - dbg_top
+     - GDS of release 1.1's top, five layouts from the floorplan on, in the
+       flow's own timing
+     - +23.2 after placement, +4.6 routed (kept layout)
+     - 0
+     - +5.4 (kept layout)
+     -
+     -
+     -
+     - ``closure-1.1.rst``

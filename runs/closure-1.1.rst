@@ -1,0 +1,107 @@
+Closure of release 1.1's top in the flow's own timing
+======================================================
+
+The project's CI failed on commit ``5bf3a5e`` (exit 2 after 761 s) in the
+layout checks of the top, ``make check-top`` and ``make check-final-top``.
+Neither had run on release 1.1's layout before, since run ``record-1.1`` ran
+``make signoff``, which does not include them. This run record gives the
+causes, the layouts that were tried and what was kept. All layouts here are of
+commit ``5bf3a5e``'s RTL and tile, laid out again from the top's floorplan,
+with the tile unchanged (its stages repeat run ``record-1.1`` to the tenth of
+a picosecond).
+
+What failed
+-----------
+
+* **Setup SRAMs off the north edge.** The floorplan put each setup SRAM at the
+  core's north edge less its height, and placement snapped it onto the 48 nm
+  M4 track grid, 12 nm above the edge (top at 167.952 um, edge at 167.94 um).
+  Release 1.0's tile was 88 rows of 2.16 um high, so the edge lay on that grid;
+  release 1.1's tile is 606 rows of 0.27 um, which does not. The check printed
+  ``FAIL setup SRAM u_dispatch.u_setup.u_high.u_ram is not at the north edge``
+  for both SRAMs, which is also the one input on which the check has been seen
+  to fail for this cause.
+* **Setup after placement**: -16.9 ps (TNS -105.4 ps), ideal clocks. The worst
+  path runs from ``u_dispatch.u_queue.a_partial_rows[4]`` through the dealer
+  queue's row starts (three chained 5- to 7-bit adds, mapped to full-adder
+  chains) to ``b_partial_start[41]``; the next ones are the lanes' folds
+  (``u_lanes.g_lane[2].u_lane.fold_zmax[11]``, -13.1 ps). The setup repair
+  stopped with the note that its further steps gained less than their area
+  cost at the price that the flow set (20).
+* **Setup after routing**: -3.1 ps (TNS -9.6 ps), in bank 4's loop, from the
+  SRAM's read data to ``u_bank4.write_zmin[14]``. The SRAM's clock arrives
+  94 ps after the capturing register's in that path (557.3 ps against
+  463.3 ps, 25.2 ps of it given back as common path), while the paths into the
+  same SRAM had +70.7 ps.
+
+What was tried
+--------------
+
+Each row is one layout of the top from its floorplan, with the floorplan's
+SRAM fix below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - setup after placement
+     - setup, hold after routing (final)
+   * - CI of ``f796c17``
+     - SRAMs moved one track down, nothing else
+     - -16.9 ps
+     - -3.1 ps, +3.1 ps
+   * - e1 (4 threads)
+     - the top's layout at high effort
+     - -16.1 ps
+     - +12.8 ps, +5.6 ps
+   * - e2 (4 threads)
+     - the top's repair prices area at 30 in place of 20 and closes the ends
+       within reach
+     - +23.2 ps
+     - +4.6 ps, +5.4 ps
+   * - e3 (4 threads)
+     - each SRAM's clock hung where the worse of the setup slacks into it and
+       out of it is largest, in place of where it meets its reader's
+     - -16.9 ps
+     - -8.2 ps, +5.3 ps
+   * - e4 (8 threads)
+     - e1 and e2 together
+     - +23.2 ps
+     - +2.1 ps, +3.2 ps
+   * - e2 (8 threads)
+     - as e2
+     - +23.2 ps
+     - +4.6 ps, +5.4 ps
+
+* e2 was kept (commit ``f759e49``). Its every stage repeated at 4 and at 8
+  threads. Its top ends with 114,963.6 um2 of instances (with the SRAMs and
+  tiles), 0.2% more than the failing layout's 114,719.2 um2. The worst routed
+  paths are the lanes' folds (``u_lanes.g_lane[5].u_lane.fold_zmax[11]``,
+  +4.6 ps); after placement they and the lanes' ``complete`` flags lead, at
+  +23.2 ps.
+* e1 ended with more setup after routing but failed the placement check, and
+  e4 gained nothing over e2 while its routed repair gave 23 ps of setup back
+  for hold (+25.6 ps after detailed routing, +2.4 ps after the repair).
+* e3 was dropped: with the SRAMs clocked for balanced slacks the routed top
+  missed by 8.2 ps. Why the balance chosen at the clock-tree stage did not
+  hold through the later repairs was not examined.
+
+Also changed
+------------
+
+* The floorplan moves a setup SRAM that placement lifts above the core back
+  by one track and stops with an error if it still does not end within 48 nm
+  below the edge; the check accepts an SRAM edge up to one track below the
+  core's and none above (commit ``f796c17``). Both SRAMs now end 0.036 um below
+  the edge.
+* The repair-settings and clock-tree hooks became inputs of every layout
+  stage in the Makefile (commit ``2c206c3``). Before, a changed setting left
+  the old layout standing, which is how the first try of e1 and e2 laid
+  nothing out.
+
+Not done here
+-------------
+
+The sign-off command was not run on these layouts; the whole sign-off of the
+kept one is the next run record.
