@@ -218,3 +218,13 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      -
      -
      - ``closure-1.1.rst``
+   * - signoff-1.1
+     - both
+     - GDS and whole sign-off of release 1.1 from a fresh clone, record renewed
+     - +5.9 (tile), +9.5 (top), sign-off
+     - 0
+     - +7.0 (tile), +3.7 (top), sign-off; flat -4.8 at FF (listed)
+     -
+     - 0
+     - 7,487.3 (tile), 12,439.2 (top's own)
+     - ``signoff-1.1.rst``
