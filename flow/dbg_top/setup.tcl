@@ -171,6 +171,40 @@ proc flow_constraints {} {
   free_scan_enable
   set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
   set_max_delay -ignore_clock_latency 3000 -from [get_ports scan_en]
+  port_register_hold_margin
+}
+
+# The core ports' budgets count from the mean clock arrival at the registers. The top's own view
+# takes that mean over the top's registers, and timing of both levels flat over the tiles' registers
+# too, which the tiles clock earlier: at FF the flat mean came 14.3 ps before the top's (run
+# signoff-1.1), and three setup-skid ends from rast_setup_valid met hold by +8.1 to +11.4 ps in the
+# top's view but missed it by up to 4.8 ps flat. The registers that the core inputs reach therefore get
+# 15 ps more hold uncertainty in the layout, so that their hold repair holds in both views. The
+# constraints, which sign-off reads, keep 8 ps. Setup is untouched: those ends had 22 ps or more of
+# setup slack at SS in that run.
+set port_hold_extra 15.0
+proc port_register_hold_margin {} {
+  set inputs [get_ports {rast_setup_valid rast_setup_packet* rast_cov_valid rast_cov_x* rast_cov_y*
+    rast_cov_full* rast_cov_partial* rast_cov_flush rast_cov_last depth_ready}]
+  set clock_pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  if {![dict size $clock_pins]} {
+    error "setup: no register found behind the core inputs"
+  }
+  set_clock_uncertainty -hold [expr {8.0 + $::port_hold_extra}] [dict values $clock_pins]
+  puts [format "constraints: %d registers behind the core inputs get %.1f ps more hold uncertainty" \
+    [dict size $clock_pins] $::port_hold_extra]
 }
 
 # test_mode is held in both modes, so repairs would leave its net alone. It is freed while ports
