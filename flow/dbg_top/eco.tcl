@@ -11,6 +11,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set ::clock_tree_built 1
 read_sdc constraints/dbg_top.func.sdc
 flow_constraints
+port_register_hold_margin
 set_propagated_clock [all_clocks]
 read_spef -corner SS $build_dir/5_route.spef
 read_spef -corner FF $build_dir/5_route.spef

@@ -171,17 +171,19 @@ proc flow_constraints {} {
   free_scan_enable
   set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
   set_max_delay -ignore_clock_latency 3000 -from [get_ports scan_en]
-  port_register_hold_margin
 }
 
 # The core ports' budgets count from the mean clock arrival at the registers. The top's own view
 # takes that mean over the top's registers, and timing of both levels flat over the tiles' registers
-# too, which the tiles clock earlier: at FF the flat mean came 14.3 ps before the top's (run
+# too, which the tiles clock earlier: at FF the flat mean came about 14 ps before the top's (run
 # signoff-1.1), and three setup-skid ends from rast_setup_valid met hold by +8.1 to +11.4 ps in the
 # top's view but missed it by up to 4.8 ps flat. The registers that the core inputs reach therefore get
-# 15 ps more hold uncertainty in the layout, so that their hold repair holds in both views. The
+# 15 ps more hold uncertainty in the routed repair, so that their hold holds in both views. The
 # constraints, which sign-off reads, keep 8 ps. Setup is untouched: those ends had 22 ps or more of
-# setup slack at SS in that run.
+# setup slack at SS in that run. Only the routed repair takes the margin: given to every stage from
+# placement on, the repairs before routing, which read those ends up to 84 ps short, padded them by
+# 2,531 more hold buffers in the final top (14,138 against 11,607), where 54 ends were short of it
+# once routed.
 set port_hold_extra 15.0
 proc port_register_hold_margin {} {
   set inputs [get_ports {rast_setup_valid rast_setup_packet* rast_cov_valid rast_cov_x* rast_cov_y*
