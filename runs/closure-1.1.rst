@@ -104,4 +104,70 @@ Not done here
 -------------
 
 The sign-off command was not run on these layouts; the whole sign-off of the
-kept one is the next run record.
+kept one is run record ``signoff-1.1``.
+
+After run signoff-1.1: the core inputs' registers
+--------------------------------------------------
+
+Run ``signoff-1.1`` signed off both levels, but flat timing missed hold at FF
+by 4.8 ps on three ends of the setup skid, ``u_dispatch.u_setup.held[2]`` to
+``[4]``, from the input ``rast_setup_valid``. The core ports' budgets count
+from the mean clock arrival at the registers: the top's view takes it over
+the top's own registers, flat timing over the tiles' as well, which are
+clocked earlier, so in flat timing an input arrives about 14 ps sooner
+against the same capturing register. The top's view gave those ends +8.1 to
++11.4 ps.
+
+In that run's routed top, the 1,063 registers that the core inputs reach
+(``rast_*`` and ``depth_ready``) met hold at FF by +8.1 ps and more in the
+top's view; 54 of them by less than 18 ps, the 15 ps that cover the gap plus
+the routed repair's 3 ps in hand. Their setup slack at SS was +22.2 ps and
+more (``u_dispatch.u_setup.u_skid.write_pointer``), so delay on them costs no
+setup that binds. The layout now gives those registers 15 ps more hold
+uncertainty than the constraints' 8 ps; the constraints, which sign-off
+reads, are unchanged. Two layouts of the top from the floorplan, at 8
+threads, with the tile unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - where the 15 ps apply
+     - final hold buffers in the top
+     - flow's final setup, hold
+     - flat hold at FF, func and shift; flat setup at SS
+   * - run ``signoff-1.1``'s layout
+     - nowhere
+     - 11,607 (102,814 cells)
+     - +4.6 ps, +5.4 ps
+     - -4.8 ps, -4.8 ps; +3.1 ps
+   * - f1 (commit ``d2394ff``)
+     - every stage from placement on
+     - 14,138 (105,113 cells)
+     - +3.1 ps, +5.5 ps
+     - +0.4 ps, +0.4 ps; +3.1 ps
+   * - f2 (commit ``bc8ca54``), kept
+     - the routed repair alone
+     - 11,806 (103,018 cells)
+     - +3.2 ps, +5.4 ps
+     - +0.1 ps, +0.1 ps; +3.1 ps
+
+* In f1 the repairs after the clock tree and after global routing, which read
+  the skid's ends up to 84 ps short of hold before the wires are known, padded
+  the 1,063 registers by 2,531 more hold buffers than before. Once routed,
+  only 54 ends needed more delay, so f2 gives the margin to the routed repair
+  alone. Its rounds before rerouting found 242 ends short of the margin,
+  inserted 159 hold buffers and left 10 ends up to 1.0 ps short of it (the
+  repair's warning RSZ-0064), which lies within the 15 ps that are not part of
+  the constraints; after rerouting, the last round found 58 ends and inserted
+  34 more.
+* In f2, flat timing's worst hold at FF is +0.1 ps in both modes, on the scan
+  hop into ``u_regfile.g_counter[2].value[21]``, which the change does not
+  touch (+0.3 ps in run ``signoff-1.1``), and the setup skid's ends have
+  +6.4 ps and more. The three ends that failed lie outside the ten worst.
+* The setup after placement (+23.2 ps) and after the clock tree (+9.2 ps) of f2
+  equal those of run ``signoff-1.1``, which the stage logs show to the tenth
+  of a picosecond; only the routed repair's stage and the final one differ.
+* The flat timing figures are from ``make flat-func-FF flat-shift-FF
+  flat-func-SS`` on each layout. The sign-off command's figures for f2 are
+  those of the next whole sign-off.

@@ -228,3 +228,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 7,487.3 (tile), 12,439.2 (top's own)
      - ``signoff-1.1.rst``
+   * - signoff-1.1-2
+     - both
+     - GDS and whole sign-off of release 1.1 from a fresh clone after the
+       flat hold fix, record renewed
+     - +5.9 (tile), +9.4 (top), sign-off; flat +3.1
+     - 0
+     - +7.0 (tile), +3.7 (top), sign-off; flat +0.1
+     -
+     - 0
+     - 7,487.3 (tile), 12,454.8 (top's own)
+     - ``signoff-1.1-2.rst``
