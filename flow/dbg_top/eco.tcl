@@ -21,6 +21,11 @@ if {![run_hook eco]} {
   eco_repair 5_eco
 }
 
+# 20 ps: the lanes' fold paths, the top's worst from registers, met setup by +9.5 ps at sign-off and
+# by about +5 ps in the flow's own timing, and no end from a core input should come within that
+# distance of them through hold buffers. 3 ps: the routed repair's own hold margin.
+input_hold_buffer_flavor 20.0 3.0
+
 extract_to $build_dir/5_eco.spef
 report_stage 5_eco
 save_stage 5_eco

@@ -185,9 +185,13 @@ proc flow_constraints {} {
 # 2,531 more hold buffers in the final top (14,138 against 11,607), where 54 ends were short of it
 # once routed.
 set port_hold_extra 15.0
+proc core_inputs {} {
+  get_ports {rast_setup_valid rast_setup_packet* rast_cov_valid rast_cov_x* rast_cov_y*
+    rast_cov_full* rast_cov_partial* rast_cov_flush rast_cov_last depth_ready}
+}
+
 proc port_register_hold_margin {} {
-  set inputs [get_ports {rast_setup_valid rast_setup_packet* rast_cov_valid rast_cov_x* rast_cov_y*
-    rast_cov_full* rast_cov_partial* rast_cov_flush rast_cov_last depth_ready}]
+  set inputs [core_inputs]
   set clock_pins {}
   foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     if {[get_property $pin direction] ne "input"} {
@@ -207,6 +211,89 @@ proc port_register_hold_margin {} {
   set_clock_uncertainty -hold [expr {8.0 + $::port_hold_extra}] [dict values $clock_pins]
   puts [format "constraints: %d registers behind the core inputs get %.1f ps more hold uncertainty" \
     [dict size $clock_pins] $::port_hold_extra]
+}
+
+# The routed repair meets that hold margin with RVT buffers. On the setup skid's ends from
+# rast_setup_valid they sit on paths with little setup slack: in run signoff-1.1-2 the top's worst
+# setup path (+9.4 ps at SS) ran through one such BUFx2 of 29.1 ps, 0.1 ps below the lanes' fold
+# paths, while the same end met hold at FF by 14.8 ps in flat timing. The LVT flavour of a buffer
+# has the same footprint and pins, so a swap needs no new wire, and it gives back about 8 ps at SS
+# for about 3 ps at FF (the flow's own timing of that run's routed top: held[3] +3.2 to +11.4 ps,
+# held[5] +4.6 to +11.7 ps). Each end from a core input with less than $limit ps of setup slack,
+# whose worst path runs through RVT hold buffers, gets their LVT flavour; the swap stays only if
+# every register that those buffers reach keeps $margin ps of hold slack with the extra uncertainty
+# above. A round repeats while it swaps, since a parallel branch can then become the worst path.
+proc input_hold_buffer_flavor {limit margin} {
+  set swapped 0
+  set ends [dict create]
+  set refused {}
+  for {set round 1} {$round <= 5} {incr round} {
+    set before $swapped
+    input_hold_buffer_round $limit $margin swapped ends refused
+    if {$swapped == $before} {
+      break
+    }
+  }
+  if {$swapped == $before} {
+    puts [format "eco: %d hold buffers made LVT on %d core-input ends under %.1f ps in %d rounds, %d ends refused for hold" \
+      $swapped [dict size $ends] $limit $round [llength $refused]]
+  } else {
+    error "eco: hold buffers on the core inputs' setup paths were still being swapped after 5 rounds"
+  }
+}
+
+proc input_hold_buffer_round {limit margin swapped_var ends_var refused_var} {
+  upvar 1 $swapped_var swapped $ends_var ends $refused_var refused
+  set paths [find_timing_paths -from [core_inputs] -path_delay max -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    set end_name [get_full_name $end]
+    if {$end_name in $refused} {
+      continue
+    }
+    set buffers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set cell [get_property $inst ref_name]
+      if {[string match hold* [get_full_name $inst]] && [string match BUF*_ASAP7_75t_R $cell]} {
+        lappend buffers $inst $cell $pin
+      }
+    }
+    if {![llength $buffers]} {
+      continue
+    }
+    set setup [get_property $end slack_max]
+    set loads {}
+    foreach {inst cell pin} $buffers {
+      lappend loads {*}[get_fanout -from $pin -endpoints_only -flat]
+    }
+    foreach {inst cell pin} $buffers {
+      replace_cell $inst [string map {_75t_R _75t_L} $cell]
+    }
+    set hold 1e9
+    foreach load $loads {
+      set hold [expr {min($hold, [get_property $load slack_min])}]
+    }
+    set count [expr {[llength $buffers] / 3}]
+    if {$hold < $margin} {
+      foreach {inst cell pin} $buffers {
+        replace_cell $inst $cell
+      }
+      lappend refused $end_name
+      puts [format "eco: %s keeps %d RVT hold buffers: their loads' hold would be %.1f ps" \
+        $end_name $count $hold]
+      continue
+    }
+    incr swapped $count
+    dict set ends $end_name 1
+    puts [format "eco: %s: %d hold buffers made LVT, setup %.1f to %.1f ps, their loads' hold %.1f ps" \
+      $end_name $count $setup [get_property $end slack_max] $hold]
+  }
 }
 
 # test_mode is held in both modes, so repairs would leave its net alone. It is freed while ports
