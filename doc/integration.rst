@@ -5,17 +5,18 @@ Judithel-DBG is placed as one hard macro, ``dbg_top``, per raster engine, in
 a strip between the coarse rasterizer to the north and the depth unit to the
 south. The macro contains eight placed copies of the hardened tile
 ``dbg_tile`` and ten SRAMs. Its ports and registers are given in the
-interface document. The figures below come from the build of release 1.0
-(run ``release-1.0``), which signed off both levels, and each names its run.
+interface document. The figures below come from the build of release 1.1
+(run ``release-1.1``), which signed off both levels, and each names its run.
+Release 1.0's figures are in its own commit and run record.
 
 Outline and pins
 ----------------
 
-The macro is 993.60 x 198.72 um, long edges north and south, with its
+The macro is 861.30 x 172.26 um, long edges north and south, with its
 origin at the south-west corner. Signal pins are on M5 on the north and south
 edges and on M4 on the west edge. Positions are the pin centers along the
 edge, in um from the west end of the north and south edges and from the south
-end of the west edge (run ``release-1.0``). ``clk`` and ``rst_n`` are fixed
+end of the west edge (run ``release-1.1``). ``clk`` and ``rst_n`` are fixed
 by the floorplan. The pin placer puts the others inside the regions of their
 groups (``rast_*`` in the middle third of the north edge, ``depth_*`` in
 that of the south edge, the register port on the west edge, the scan pins on
@@ -32,42 +33,45 @@ inside those regions.
    * - ``rast_cov_*``
      - north
      - M5
-     - 401.5 to 445.8
+     - 323.7 to 379.0
    * - ``rast_setup_valid``, ``rast_setup_ready``
      - north
      - M5
-     - 448.2, 448.0
+     - 384.2, 384.4
    * - ``rast_setup_packet``
      - north
      - M5
-     - 471.9 to 521.1
+     - 287.1 to 574.2
    * - ``clk``, ``rst_n``
      - north
      - M5
-     - 496.8, 498.8
+     - 430.7, 432.7
    * - ``depth_*``
      - south
      - M5
-     - 469.9 to 497.6
+     - 402.6 to 508.2
    * - ``scan_in``, ``scan_out``
      - south
      - M5
-     - 5.0 to 903.6, outside 331.2 to 662.4
+     - 5.0 to 785.8, outside 287.1 to 574.2
    * - ``scan_en``, ``test_mode``
      - south
      - M5
-     - 893.2, 177.3
-   * - ``reg_req``, ``reg_we``, ``reg_ack``, ``reg_rdata``, ``clk_reg``,
-       ``rst_reg_n``, ``reg_addr[15:2]``, ``reg_wdata`` but bits 19 to 10
+     - 586.0, 125.1
+   * - ``reg_req``, ``reg_ack``, ``clk_reg``, ``rst_reg_n``,
+       ``reg_addr[12:2]``, ``reg_addr[15:14]``, ``reg_wdata[9:3]``,
+       ``reg_wdata[31:26]``, ``reg_rdata`` but bits 31, 30, 28 and 2 to 0
      - west
      - M4
-     - 0.8 to 7.7
-   * - ``reg_addr[1:0]``, ``reg_wdata[19:10]``
+     - 0.8 to 9.0
+   * - ``reg_we``, ``reg_addr[13]``, ``reg_addr[1:0]``, ``reg_wdata[2:0]``,
+       ``reg_wdata[25:10]``, ``reg_rdata[31:30]``, ``reg_rdata[28]``,
+       ``reg_rdata[2:0]``
      - west
      - M4
-     - 196.8 to 197.9
+     - 166.0 to 171.5
 
-The middle third of the north and south edges runs from 331.2 to 662.4 um.
+The middle third of the north and south edges runs from 287.1 to 574.2 um.
 Inside the macro, signals route on M1 to M7 and the supply mesh takes M8 and
 M9. The abstract blocks M1 to M9 over the whole outline, so the chip routes
 no signal over the macro.
@@ -76,11 +80,11 @@ Supplies and power grid
 -----------------------
 
 The supply pins ``VDD`` and ``VSS`` are the macro's M8 and M9 mesh. Each net
-has 33 vertical M9 straps, 1.6 um wide at a 30 um pitch, from 4.31 to
-194.41 um, and 7 horizontal M8 straps, 1.6 um wide at a 30 um pitch, across
-the width of the macro. The ``VDD`` straps are centered at x = 8.654 + 30 k um
-on M9 and y = 12.92 + 30 k um on M8, and the ``VSS`` straps 2.6 um west and
-south of them (run ``release-1.0``). Below the mesh, M7 straps every
+has 57 vertical M9 straps, 1.6 um wide at a 15 um pitch, from 4.31 to
+167.95 um, and 11 horizontal M8 straps, 1.6 um wide at a 15 um pitch, across
+the width of the macro. The ``VDD`` straps are centered at x = 8.654 + 15 k um
+on M9 and y = 12.92 + 15 k um on M8, and the ``VSS`` straps 2.6 um west and
+south of them (run ``release-1.1``). Below the mesh, M7 straps every
 10.8 um and M6 straps every 5.4 um reach the M5 straps of the tiles and of
 the center and the M4 pins of the SRAMs.
 
@@ -93,15 +97,15 @@ Power and drop
 --------------
 
 The sign-off power of the top on the bench's workload at SS (0.63 V, 100 C),
-at the 740.7 ps clock, is 140.6 mW (run ``release-1.0``). Of this, 123.9 mW
-is counted as macro power: the eight tiles' views and 2 mW for each of the
-ten SRAMs, since the SRAM views carry no power. The static drop at that power
-is 1.58% on ``VDD`` (9.97 mV) and 1.51% on ``VSS`` (9.53 mV), both at
-``u_bank5.u_sram.u_ram``, against the top's 2% share of the specification's
-3% (run ``release-1.0``). The tile's own drop is 0.26%, within its 1% share
-(run ``release-1.0``). The chip's grid and bumps add to
-these figures. The power, and the drop at the SRAMs, rest on the 2 mW
-assumption and are estimates.
+at the 740.7 ps clock, is 150.6 mW (run ``release-1.1``). Of this, 136.4 mW
+is counted as macro power: the eight tiles at the 9.835 mW of the tile's own
+run each, and the ten SRAMs, whose power is only what their views state. The
+static drop at that power is 1.41% on ``VDD`` (8.91 mV, at ``u_tile3``) and
+1.44% on ``VSS`` (9.06 mV, at ``u_tile2``), against the top's 2% share of
+the specification's 3% (run ``release-1.1``). The tile's own drop is 0.20%
+on ``VDD`` and 0.21% on ``VSS``, within its 1% share (run ``release-1.1``).
+The chip's grid and bumps add to these figures. The power, and the drop at
+the SRAMs, rest on the SRAMs' views and are estimates.
 
 Clocks
 ------
@@ -111,7 +115,7 @@ and the macro synchronizes every crossing itself. Each clock has its own tree
 inside the macro, from its pin. The chip must balance its registers that talk
 to the macro against the insertion delays below, which are the clock's early
 and late arrival, with the 5% derates, at the register that the port budgets
-are measured from, the one nearest the mean arrival (run ``release-1.0``).
+are measured from, the one nearest the mean arrival (run ``release-1.1``).
 
 .. list-table::
    :header-rows: 1
@@ -120,18 +124,22 @@ are measured from, the one nearest the mean arrival (run ``release-1.0``).
      - insertion delay at SS, early to late (ps)
      - insertion delay at FF, early to late (ps)
    * - ``clk``
-     - 509.8 to 590.1
-     - 316.8 to 365.8
+     - 459.5 to 536.9
+     - 291.4 to 337.8
    * - ``clk_reg``
-     - 107.4 to 129.7
-     - 62.8 to 74.4
+     - 128.9 to 148.9
+     - 76.8 to 87.8
 
-The skew over every register of both levels is 72.1 ps at SS and 48.1 ps at
-FF, against the specification's 120 ps, and the sign-off command reads
-52.3 ps at the top (run ``release-1.0``). The earliest clock pin at both
-corners is a flop in a tile (520.8 ps at SS, 325.8 ps at FF) and the latest
-that of a setup SRAM (593.9 ps and 375.9 ps), whose arrival rests on its
-typical view (run ``release-1.0``).
+The skew over every register of both levels is 80.4 ps at SS and 54.6 ps at
+FF, against the specification's 120 ps: the spread over the 70,064 registers
+on ``clk``, from a tile's flop (443.2 ps at SS, 277.7 ps at FF) to a lane
+register of the center (523.6 ps and 332.4 ps). The sign-off command reads the
+port registers of the top within 25.8 ps of their mean at SS, against 37.0 ps
+(run ``release-1.1``). The tiles' registers are clocked earlier than the
+center's, so the mean over both levels lies about 14 ps before the top's own
+mean at FF; the table above and the port budgets use the top's, as the
+sign-off command does, and the macro meets hold at its inputs against either
+(flat timing of both levels, run ``release-1.1``).
 
 Resets
 ------
@@ -185,12 +193,12 @@ registers.
 The hand-off constraints give the same budgets against the clock at the
 macro's pin. A -max delay has the late insertion delay at SS added (inputs)
 or taken off (outputs), and a -min delay the early one at FF, so a
-``rast_*`` input reads 920.1 ps max and 316.8 ps min, and a ``rast_*``
-output -260.1 ps max and -316.8 ps min (run ``release-1.0``). Setup at SS and
+``rast_*`` input reads 866.9 ps max and 291.4 ps min, and a ``rast_*``
+output -206.9 ps max and -291.4 ps min (run ``release-1.1``). Setup at SS and
 hold at FF then come out as in sign-off, which checks them at those corners.
 Hold read at SS and setup read at FF are off by the difference between the
-corners' insertion delays (193.0 ps early and 224.3 ps late on ``clk``,
-44.6 ps and 55.3 ps on ``clk_reg``, run ``release-1.0``), so a chip that
+corners' insertion delays (168.1 ps early and 199.1 ps late on ``clk``,
+52.1 ps and 61.1 ps on ``clk_reg``, run ``release-1.1``), so a chip that
 times the macro's ports there must shift the budgets by that difference.
 
 The register port is a four-phase handshake, so its timing is mostly the
@@ -210,8 +218,8 @@ run at 200 MHz from one source, ``scan_en`` is 1 and ``test_mode`` is held at
 capture, ``scan_en`` and ``test_mode`` are 0. There are 80 chains: tile ``t``
 chain ``c`` on ``scan_in[8 t + c]`` and ``scan_out[8 t + c]`` (0 to 63),
 then fifteen top chains on ``clk`` (64 to 78) and one on ``clk_reg`` (79).
-The longest chain holds 1,395 flops in a tile and 1,062 at the top (run
-``release-1.0``), against the specification's 1,500.
+The longest chain holds 904 flops in a tile and 815 at the top (run
+``release-1.1``), against the specification's 1,500.
 Each link runs from a scan flop's inverting output to the next flop's scan
 input, so a chain of odd length returns its input inverted. ``make
 scan-sim`` shifts a pattern through every chain of the routed netlists and
@@ -261,12 +269,13 @@ views. They keep no comments, so the reason for each exception (the resets'
 bound and the crossings between ``clk`` and ``clk_reg``) stands beside it in
 the macro's own constraints, ``constraints/dbg_top.func.sdc`` and
 ``constraints/dbg_top.shift.sdc``. The tile's constraints assume ``clk``
-insertion delays of 321.1 ps (late at SS) and 167.1 ps (early at FF) (run
-``release-1.0``). The timing models of both levels contain the clock
+insertion delays of 252.1 ps (late at SS) and 127.5 ps (early at FF) (run
+``release-1.1``). The timing models of both levels contain the clock
 insertion delay in their arcs, and have no arc at ``test_mode``, which the
 functional mode holds at 0, or at an input that no cell reads
-(``reg_addr[1:0]`` and every ``reg_wdata`` bit above bit 2, run
-``release-1.0``).
+(``reg_addr[1:0]``, every ``reg_wdata`` bit above bit 2 and the reserved
+bits ``rast_setup_packet[511:368]``, 175 inputs in all, run
+``release-1.1``).
 
 ``make check-views`` reads the views back in the tools that take them, one
 line a check, and fails on any miss, missing file or message that it does

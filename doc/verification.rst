@@ -143,8 +143,13 @@ Surviving mutants
 
 On release 1.1's RTL the sign-off command's mutant check passes its bars with
 the locked benches alone: 27 of 30 and 20 of 20 at the tile, 27 of 30 and 17
-of 20 at the top. One mutant of the tile's draw survives, and six of the
-top's, five of which lie in tile RTL. Each is believed to change no output
+of 20 at the top (run ``release-1.1``). Tile mutants 7 (bit 1 of the
+vertex unit's copy of the origin stuck at 1) and 20 (bit 9 of an edge sum
+inverted in a crossing evaluator's edge select) survive the locked benches
+alone; runs that also count the tile's reuse bench, an extra bench, catch
+both (29 of 30 in run ``signoff-1.1``, where mutant 2 is the only
+survivor). One mutant of the tile's draw survives every bench,
+and six of the top's, five of which lie in tile RTL. Each is believed to change no output
 under the inputs that the specification allows, so no bench can catch it. The
 table gives the reason and what proves it. Tile numbers are those of the
 tile's draw, top numbers those of the top's.

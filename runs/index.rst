@@ -239,3 +239,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 7,487.3 (tile), 12,454.8 (top's own)
      - ``signoff-1.1-2.rst``
+   * - release-1.1
+     - both
+     - fresh clone of ``11fd3d5``, GDS, SIGNOFF PASS with the release bars at
+       both levels, views read back
+     - +5.9 (tile), +9.4 (top), sign-off; flat +3.1
+     - 0
+     - +7.0 (tile), +3.7 (top), sign-off; flat +0.1
+     -
+     - 0
+     - 7,487.3 (tile), 12,454.8 (top's own)
+     - ``release-1.1.rst``
