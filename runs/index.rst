@@ -250,3 +250,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 7,487.3 (tile), 12,454.8 (top's own)
      - ``release-1.1.rst``
+   * - signoff-1.1-3
+     - both
+     - GDS and whole sign-off from a fresh clone after the hold buffers'
+       flavour change on the core inputs, record renewed
+     - +5.9 (tile), +10.6 (top), sign-off; flat +3.1
+     - 0
+     - +7.0 (tile), +3.7 (top), sign-off; flat +0.1
+     -
+     - 0
+     - 7,487.3 (tile), 12,455 (top's own)
+     - ``signoff-1.1-3.rst``

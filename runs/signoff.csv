@@ -27,7 +27,7 @@ dbg_top,hold_slack_ns,0.003685
 dbg_top,max_delays_ns,5.7407
 dbg_top,period_ns,0.7407
 dbg_top,power_mw,150.563
-dbg_top,setup_slack_ns,0.009448
+dbg_top,setup_slack_ns,0.010593
 dbg_top,synth_cells,45133
 dbg_top,timed_endpoints,69289
 dbg_top,wire_length_um,1.24674e+06
