@@ -171,3 +171,47 @@ threads, with the tile unchanged:
 * The flat timing figures are from ``make flat-func-FF flat-shift-FF
   flat-func-SS`` on each layout. The sign-off command's figures for f2 are
   those of the next whole sign-off.
+
+After run signoff-1.1-2: the hold buffers' flavour on the core inputs
+----------------------------------------------------------------------
+
+In run ``signoff-1.1-2`` the top's worst setup path was ``rast_setup_valid``
+to the setup skid's ``held[5]`` at +9.4 ps, through one hold buffer
+(``hold126012``, BUFx2 in RVT, 29.1 ps at SS) that the routed repair put
+there for the core inputs' 15 ps of extra hold uncertainty; the lanes' fold
+paths followed at +9.5 ps. Flat timing of the same build (release 1.1's,
+read with the flat timing check's set-up) gave that end +30.0 ps of setup at
+SS and +14.8 ps of hold at FF: the buffer is needed for flat hold, but not
+all of its delay. Of the skid's seven ``held`` ends, five had such buffers
+(``held[2]`` two in parallel branches, BUFx4 of 37.8 ps), and so did the
+skid's ``count`` and ``write_pointer``.
+
+The LVT flavour of a buffer has the same footprint and pins, so a swap on the
+routed database needs no new wire. In the flow's own timing of that routed
+top, loaded at both corners, the swap gave back about 8 ps at SS for about
+3 ps at FF. Layout f3 (commit ``a909f0a``) does it as the last step of the
+top's routed repair: each end from a core input with under 20 ps of setup
+slack whose worst path runs through RVT hold buffers gets their LVT flavour,
+kept only if every register that those buffers reach keeps 3 ps of hold (the
+routed repair's own margin) with the extra uncertainty; the step repeats
+while it swaps, since ``held[2]``'s parallel branch became its worst path
+after the first swap. From the same routed database at 8 threads, the stage
+log reads:
+
+::
+
+    eco: u_dispatch.u_setup.held[3]$_DFF_P_/D: 1 hold buffers made LVT, setup 3.2 to 11.4 ps, their loads' hold 5.7 ps
+    eco: u_dispatch.u_setup.held[5]$_DFF_P_/D: 1 hold buffers made LVT, setup 4.6 to 11.7 ps, their loads' hold 7.4 ps
+    eco: u_dispatch.u_setup.held[4]$_DFF_P_/D: 1 hold buffers made LVT, setup 4.8 to 13.1 ps, their loads' hold 7.7 ps
+    eco: u_dispatch.u_setup.held[1]$_DFF_P_/D: 2 hold buffers made LVT, setup 6.1 to 19.7 ps, their loads' hold 7.7 ps
+    eco: u_dispatch.u_setup.u_skid.write_pointer$_DFF_P_/D: 3 hold buffers made LVT, setup 18.0 to 49.3 ps, their loads' hold 12.3 ps
+    eco: u_dispatch.u_setup.held[2]$_DFF_P_/D: 1 hold buffers made LVT, setup 3.0 to 11.3 ps, their loads' hold 5.9 ps
+    eco: 10 hold buffers made LVT on 6 core-input ends under 20.0 ps in 3 rounds, 0 ends refused for hold
+
+The flow's final top moved from +3.2 ps setup and +5.4 ps hold to +4.7 ps and
++5.4 ps; the cells stay 103,018. The whole sign-off of f3 is run
+``signoff-1.1-3``: the top's worst setup path is the lanes' fold path at
++10.6 ps, the paths from ``rast_setup_valid`` have +16.5 ps and more, hold
+and every own check are as before (flat hold at FF +0.1 ps, on the scan hop
+that the change does not touch). The first trial, at 4 threads from the
+routed database of run ``release-1.1``, swapped the same ten buffers.

@@ -66,7 +66,8 @@ Against run ``signoff-1.1-2``
 The top's setup margin is therefore set by the lanes' fold paths and no
 longer by a hold buffer on an input wire. In the top's own view the lanes'
 paths read 1.1 ps better than in run ``signoff-1.1-2``; this run does not
-show why, and the flow's final stage read them at about +5 ps in both.
+show why. The flow's final stage reads the top at +4.7 ps setup and +5.4 ps
+hold (+3.2 ps and +5.4 ps before).
 Equivalence was proved at both levels, ``make latency`` and ``make rate``
 passed (segments 9, 13 and 2 cycles, result to write 8), SLVT is 0% of
 493,320 cells and the tile's utilization 64.7%. Mutants count the extra
