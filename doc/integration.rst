@@ -6,7 +6,7 @@ a strip between the coarse rasterizer to the north and the depth unit to the
 south. The macro contains eight placed copies of the hardened tile
 ``dbg_tile`` and ten SRAMs. Its ports and registers are given in the
 interface document. The figures below come from the build of release 1.1
-(run ``release-1.1``), which signed off both levels, and each names its run.
+(run ``release-1.1-2``), which signed off both levels, and each names its run.
 Release 1.0's figures are in its own commit and run record.
 
 Outline and pins
@@ -16,7 +16,7 @@ The macro is 861.30 x 172.26 um, long edges north and south, with its
 origin at the south-west corner. Signal pins are on M5 on the north and south
 edges and on M4 on the west edge. Positions are the pin centers along the
 edge, in um from the west end of the north and south edges and from the south
-end of the west edge (run ``release-1.1``). ``clk`` and ``rst_n`` are fixed
+end of the west edge (run ``release-1.1-2``). ``clk`` and ``rst_n`` are fixed
 by the floorplan. The pin placer puts the others inside the regions of their
 groups (``rast_*`` in the middle third of the north edge, ``depth_*`` in
 that of the south edge, the register port on the west edge, the scan pins on
@@ -84,7 +84,7 @@ has 57 vertical M9 straps, 1.6 um wide at a 15 um pitch, from 4.31 to
 167.95 um, and 11 horizontal M8 straps, 1.6 um wide at a 15 um pitch, across
 the width of the macro. The ``VDD`` straps are centered at x = 8.654 + 15 k um
 on M9 and y = 12.92 + 15 k um on M8, and the ``VSS`` straps 2.6 um west and
-south of them (run ``release-1.1``). Below the mesh, M7 straps every
+south of them (run ``release-1.1-2``). Below the mesh, M7 straps every
 10.8 um and M6 straps every 5.4 um reach the M5 straps of the tiles and of
 the center and the M4 pins of the SRAMs.
 
@@ -97,13 +97,13 @@ Power and drop
 --------------
 
 The sign-off power of the top on the bench's workload at SS (0.63 V, 100 C),
-at the 740.7 ps clock, is 150.6 mW (run ``release-1.1``). Of this, 136.4 mW
+at the 740.7 ps clock, is 150.6 mW (run ``release-1.1-2``). Of this, 136.4 mW
 is counted as macro power: the eight tiles at the 9.835 mW of the tile's own
 run each, and the ten SRAMs, whose power is only what their views state. The
 static drop at that power is 1.41% on ``VDD`` (8.91 mV, at ``u_tile3``) and
 1.44% on ``VSS`` (9.06 mV, at ``u_tile2``), against the top's 2% share of
-the specification's 3% (run ``release-1.1``). The tile's own drop is 0.20%
-on ``VDD`` and 0.21% on ``VSS``, within its 1% share (run ``release-1.1``).
+the specification's 3% (run ``release-1.1-2``). The tile's own drop is 0.20%
+on ``VDD`` and 0.21% on ``VSS``, within its 1% share (run ``release-1.1-2``).
 The chip's grid and bumps add to these figures. The power, and the drop at
 the SRAMs, rest on the SRAMs' views and are estimates.
 
@@ -115,7 +115,7 @@ and the macro synchronizes every crossing itself. Each clock has its own tree
 inside the macro, from its pin. The chip must balance its registers that talk
 to the macro against the insertion delays below, which are the clock's early
 and late arrival, with the 5% derates, at the register that the port budgets
-are measured from, the one nearest the mean arrival (run ``release-1.1``).
+are measured from, the one nearest the mean arrival (run ``release-1.1-2``).
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +135,11 @@ FF, against the specification's 120 ps: the spread over the 70,064 registers
 on ``clk``, from a tile's flop (443.2 ps at SS, 277.7 ps at FF) to a lane
 register of the center (523.6 ps and 332.4 ps). The sign-off command reads the
 port registers of the top within 25.8 ps of their mean at SS, against 37.0 ps
-(run ``release-1.1``). The tiles' registers are clocked earlier than the
+(run ``release-1.1-2``). The tiles' registers are clocked earlier than the
 center's, so the mean over both levels lies about 14 ps before the top's own
 mean at FF; the table above and the port budgets use the top's, as the
 sign-off command does, and the macro meets hold at its inputs against either
-(flat timing of both levels, run ``release-1.1``).
+(flat timing of both levels, run ``release-1.1-2``).
 
 Resets
 ------
@@ -194,11 +194,11 @@ The hand-off constraints give the same budgets against the clock at the
 macro's pin. A -max delay has the late insertion delay at SS added (inputs)
 or taken off (outputs), and a -min delay the early one at FF, so a
 ``rast_*`` input reads 866.9 ps max and 291.4 ps min, and a ``rast_*``
-output -206.9 ps max and -291.4 ps min (run ``release-1.1``). Setup at SS and
+output -206.9 ps max and -291.4 ps min (run ``release-1.1-2``). Setup at SS and
 hold at FF then come out as in sign-off, which checks them at those corners.
 Hold read at SS and setup read at FF are off by the difference between the
 corners' insertion delays (168.1 ps early and 199.1 ps late on ``clk``,
-52.1 ps and 61.1 ps on ``clk_reg``, run ``release-1.1``), so a chip that
+52.1 ps and 61.1 ps on ``clk_reg``, run ``release-1.1-2``), so a chip that
 times the macro's ports there must shift the budgets by that difference.
 
 The register port is a four-phase handshake, so its timing is mostly the
@@ -219,7 +219,7 @@ capture, ``scan_en`` and ``test_mode`` are 0. There are 80 chains: tile ``t``
 chain ``c`` on ``scan_in[8 t + c]`` and ``scan_out[8 t + c]`` (0 to 63),
 then fifteen top chains on ``clk`` (64 to 78) and one on ``clk_reg`` (79).
 The longest chain holds 904 flops in a tile and 815 at the top (run
-``release-1.1``), against the specification's 1,500.
+``release-1.1-2``), against the specification's 1,500.
 Each link runs from a scan flop's inverting output to the next flop's scan
 input, so a chain of odd length returns its input inverted. ``make
 scan-sim`` shifts a pattern through every chain of the routed netlists and
@@ -270,12 +270,12 @@ bound and the crossings between ``clk`` and ``clk_reg``) stands beside it in
 the macro's own constraints, ``constraints/dbg_top.func.sdc`` and
 ``constraints/dbg_top.shift.sdc``. The tile's constraints assume ``clk``
 insertion delays of 252.1 ps (late at SS) and 127.5 ps (early at FF) (run
-``release-1.1``). The timing models of both levels contain the clock
+``release-1.1-2``). The timing models of both levels contain the clock
 insertion delay in their arcs, and have no arc at ``test_mode``, which the
 functional mode holds at 0, or at an input that no cell reads
 (``reg_addr[1:0]``, every ``reg_wdata`` bit above bit 2 and the reserved
 bits ``rast_setup_packet[511:368]``, 175 inputs in all, run
-``release-1.1``).
+``release-1.1-2``).
 
 ``make check-views`` reads the views back in the tools that take them, one
 line a check, and fails on any miss, missing file or message that it does

@@ -143,7 +143,7 @@ Surviving mutants
 
 On release 1.1's RTL the sign-off command's mutant check passes its bars with
 the locked benches alone: 27 of 30 and 20 of 20 at the tile, 27 of 30 and 17
-of 20 at the top (run ``release-1.1``). Tile mutants 7 (bit 1 of the
+of 20 at the top (runs ``release-1.1`` and ``release-1.1-2``). Tile mutants 7 (bit 1 of the
 vertex unit's copy of the origin stuck at 1) and 20 (bit 9 of an edge sum
 inverted in a crossing evaluator's edge select) survive the locked benches
 alone; runs that also count the tile's reuse bench, an extra bench, catch

@@ -261,3 +261,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 7,487.3 (tile), 12,455 (top's own)
      - ``signoff-1.1-3.rst``
+   * - release-1.1-2
+     - both
+     - fresh clone of ``90d46bc`` (layout f3), GDS, SIGNOFF PASS with the
+       release bars at both levels, views read back; release 1.1
+     - +5.9 (tile), +10.6 (top), sign-off; flat +3.1
+     - 0
+     - +7.0 (tile), +3.7 (top), sign-off; flat +0.1
+     -
+     - 0
+     - 7,487.3 (tile), 12,455 (top's own)
+     - ``release-1.1.rst``

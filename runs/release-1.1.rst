@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``11fd3d5``, built from a fresh clone with an empty
+Release 1.1 is commit ``90d46bc``, built from a fresh clone with an empty
 ``build/`` link, an empty ``HOME`` and ``THREADS=8``, and judged with the
 release bars at both levels. Both levels passed::
 
@@ -25,21 +25,31 @@ south edge, and the center's units coloured where their registers stand.
 How it was run
 --------------
 
-``make -k -j 2 THREADS=8 signoff`` on a fresh clone of commit ``bc8ca54``
-wrote the record (run ``signoff-1.1-2``, 17:32 to 19:50). Its
-``runs/signoff.csv`` was committed as ``11fd3d5``, which changes only run
-records. A new fresh clone of ``11fd3d5``, with an empty ``build/`` link and
-an empty ``HOME``, then ran ``make -k -j 2 THREADS=8 release`` from 21:27 to
-23:01 (94 minutes). It built both levels from the RTL to GDS (21:27 to
-21:36), ran ``signoff run --release`` at the tile (to 21:39) and then at the
-top (to 22:56), the own checks, equivalence, the scan shift and the
-unknown-state reset, then ``make views``, ``make check-views`` and ``make
-views-test``; make's exit status was 0. Each release run held every recorded
-figure to the record (``record`` items: 17 of 17 at the tile, 19 of 19 at
-the top), and the figures below equal those of run ``signoff-1.1-2`` to the
-last digit, so the layout is the recorded one. Under the release bars the
-mutants and coverage count the locked benches only. ``signoff/pending`` is
-empty.
+A first release run, of commit ``11fd3d5`` (run ``release-1.1``, 21:27 to
+23:01, ``make -k -j 2 THREADS=8 release`` on a fresh clone with an empty
+``build/`` link and an empty ``HOME``), passed at both levels with every own
+check and the views, but the top's worst setup path was still an input wire
+through a hold buffer (+9.4 ps, 0.1 ps below the lanes' fold paths). The
+release was therefore made again after the routed repair's change (commit
+``a909f0a``, layout f3 of run record ``closure-1.1``):
+
+* ``make -k -j 2 THREADS=8 signoff`` on a fresh clone of ``a909f0a`` wrote the
+  record (run ``signoff-1.1-3``, 23:00 to 00:30). Its ``runs/signoff.csv``
+  was committed as ``90d46bc``, which changes only run records.
+* A fresh clone of ``90d46bc``, with an empty ``build/`` link and an empty
+  ``HOME``, ran ``make -k -j 2 THREADS=8 release`` from 00:38 to 02:10
+  (run ``release-1.1-2``, 92 minutes). It built both levels from the
+  RTL to GDS, ran ``signoff run --release`` at the tile and then at the top,
+  the own checks, equivalence, the scan shift and the unknown-state reset,
+  then ``make views``, ``make check-views`` and ``make views-test``; make's
+  exit status was 0.
+
+Each release run held every recorded figure to the record (``record`` items:
+17 of 17 at the tile, 19 of 19 at the top), and the figures below equal those of run ``signoff-1.1-3``.
+Under the release bars the mutants and coverage count the locked benches
+only. ``signoff/pending`` is empty. Figures below are from run
+``release-1.1-2`` unless named otherwise; those of the tile, and of the top
+other than its setup paths, equal run ``release-1.1``'s.
 
 From 1.0 to 1.1
 ---------------
@@ -49,7 +59,7 @@ From 1.0 to 1.1
 
    * - figure
      - release 1.0 (run ``release-1.0``)
-     - release 1.1 (this run)
+     - release 1.1 (run ``release-1.1-2``)
    * - synthesized cells, tile (sign-off's count)
      - 55,144
      - 41,946 (-23.9%; bar 44,100)
@@ -79,7 +89,7 @@ From 1.0 to 1.1
      - +5.9 ps, +7.0 ps
    * - worst setup at SS and hold at FF, top (sign-off)
      - +1.6 ps, +5.0 ps
-     - +9.4 ps, +3.7 ps
+     - +10.6 ps, +3.7 ps
    * - flat timing, func: setup at SS, hold at FF (own check)
      - +4.4 ps, +5.5 ps
      - +3.1 ps, +0.1 ps
@@ -97,8 +107,7 @@ From 1.0 to 1.1
      - 8 cycles; segments 9, 13 and 2 as specified (bench ``latency``)
    * - CI
      - 2,445 s at the landing of release 1.0; 2,131 s locally
-     - 970 s at the last landing of this work; 1,147 s locally for
-       ``bc8ca54``, beside a sign-off run
+     - 970 s at the last landing of this work; 800 s locally for ``ae8a126``, beside a sign-off run
 
 Results
 -------
@@ -114,7 +123,7 @@ Results
      - SIGNOFF PASS
    * - setup, sign-off (func, SS)
      - +5.9 ps
-     - +9.4 ps
+     - +10.6 ps
    * - hold, sign-off (FF)
      - +7.0 ps
      - +3.7 ps
@@ -162,8 +171,8 @@ Across both levels (own checks on the same build):
      - 80.4 ps at SS, 54.6 ps at FF over 70,064 registers (limit 120)
    * - bank merge-and-forward loop, SS
      - +19.1 ps in the top's view, +18.3 ps flat (bank 4); a path outside the
-       loop is tighter: +9.4 ps in the top's view (``rast_setup_valid`` to
-       the setup skid), +3.1 ps flat (inside a tile)
+       loop is tighter: +10.6 ps in the top's view (the lanes' fold path),
+       +3.1 ps flat (inside a tile)
    * - SLVT cells
      - 0% of 493,320
    * - tile utilization
@@ -181,8 +190,8 @@ Lines of the reports::
       u_sequencer.pixel_full$_DFF_P_/QN to u_edge.g_pair[0].product_dy_top[27]$_DFF_P_/D
     dbg_tile slack hold/func/FF pass 0.006973 ns (at least 0),
       g_cross[0].u_cross.start_depth[27]$_DFF_P_/QN to u_operands.u_sum.copy[527]$_DFF_P_/SI
-    dbg_top slack setup/func/SS pass 0.009448 ns (at least 0), rast_setup_valid
-      to u_dispatch.u_setup.held[5]$_DFF_P_/D
+    dbg_top slack setup/func/SS pass 0.010593 ns (at least 0),
+      u_lanes.g_input[7].zmax_inverted[17]$_DFF_P_/QN to u_lanes.g_lane[10].u_lane.fold_zmax[12]$_DFF_P_/D
     dbg_top slack hold/func/FF pass 0.003685 ns (at least 0), scan_in[64]
       to u_regfile.g_counter[2].value[21]$_DFF_P_/SI
     dbg_top ir drop/VDD pass 1.4148 % (at most 2), 8.91 mV at u_tile3 (284.488, 86.13)
@@ -246,27 +255,15 @@ LVS judge it.
 Open
 ----
 
-* **The top's setup margin is set, by 0.1 ps, by a hold buffer on an input
-  wire.** The top's worst setup path is ``rast_setup_valid`` to
-  ``u_dispatch.u_setup.held[5]`` at +9.4 ps, through one 29 ps hold buffer
-  (``hold126012``, BUFx2 in RVT) that the routed repair added for the core
-  inputs' 15 ps of extra hold uncertainty (run record ``closure-1.1``); the
-  lanes' fold paths follow at +9.5 ps. The target that the top's setup margin
-  is no longer set by hold buffers on an input wire is therefore missed in
-  this release. A trial of the routed repair alone with 12 ps in place of 15
-  (4 threads, not kept) left the skid's ``held[3]`` at +7.1 ps and
-  ``held[5]`` at +8.5 ps in the router's timing, against +7.0 ps and +8.4 ps
-  with 15, so the margin's size is not the cause. Flat timing of this build
-  gives the same end +14.8 ps of hold at FF with the buffer, so the buffer is
-  needed there but a faster one would do. Commit ``a909f0a``, after this
-  release and not part of it, gives such buffers their LVT flavour in the
-  top's routed repair (same footprint and pins, no new wire) wherever an end
-  from a core input has under 20 ps of setup slack and the buffers' loads
-  keep 3 ps of hold with the extra uncertainty. In a trial on this build's
-  routed top (4 threads) it swapped 10 buffers on 6 ends, which rose to
-  +11.3 ps and more in the flow's timing, leaving the lanes' fold path
-  (+4.9 ps there) as the top's worst. That layout needs a whole sign-off
-  and a release of its own.
+* **The top's setup margin and the input wires.** In run ``release-1.1``
+  (commit ``11fd3d5``) the top's worst setup path was ``rast_setup_valid``
+  to ``u_dispatch.u_setup.held[5]`` at +9.4 ps, through one 29 ps RVT hold
+  buffer, 0.1 ps below the lanes' fold paths. In this release the routed
+  repair gives ten such buffers their LVT flavour (run record
+  ``closure-1.1``, layout f3): the top's worst setup path is the lanes' fold
+  path at +10.6 ps, and the paths from ``rast_setup_valid`` have +16.5 ps and
+  more (run ``signoff-1.1-3``). Those ends keep their hold buffers, which
+  flat hold at FF needs, in the faster flavour.
 * **Thin margins.** Flat timing's hold at FF is +0.1 ps in both modes, on the
   scan hop into ``u_regfile.g_counter[2].value[21]``; the tile's setup is
   +5.9 ps and the top's hold +3.7 ps (sign-off).
