@@ -255,7 +255,7 @@ LVS judge it.
 Open
 ----
 
-* **The top's setup margin and the input wires.** In run ``release-1.1``
+* **Closed here: the top's setup margin and the input wires.** In run ``release-1.1``
   (commit ``11fd3d5``) the top's worst setup path was ``rast_setup_valid``
   to ``u_dispatch.u_setup.held[5]`` at +9.4 ps, through one 29 ps RVT hold
   buffer, 0.1 ps below the lanes' fold paths. In this release the routed
