@@ -98,8 +98,12 @@ Power and drop
 
 The sign-off power of the top on the bench's workload at SS (0.63 V, 100 C),
 at the 740.7 ps clock, is 150.6 mW (run ``release-1.1-2``). Of this, 136.4 mW
-is counted as macro power: the eight tiles at the 9.835 mW of the tile's own
-run each, and the ten SRAMs, whose power is only what their views state. The
+is counted as macro power. The top's sign-off configuration gives a power
+figure only for the two SRAM types, so each tile counts at the 9.835 mW of
+the tile's own sign-off run, which has the activity of the tile's bench
+(its random run), not the tile's share of the top's workload. Each SRAM counts
+at the power of its view (3.77 mW) plus the 2 mW that the top's limits add
+to each SRAM macro. The
 static drop at that power is 1.41% on ``VDD`` (8.91 mV, at ``u_tile3``) and
 1.44% on ``VSS`` (9.06 mV, at ``u_tile2``), against the top's 2% share of
 the specification's 3% (run ``release-1.1-2``). The tile's own drop is 0.20%

@@ -231,6 +231,12 @@ a read in the same cycle would give it.
      - RO
      - 0
      - transfers on the depth port
+   * - 0x0028
+     - ``HITS``
+     - RO
+     - 0
+     - bank updates that merged into a valid entry of the same tag (added in
+       release 1.2)
 
 ``CONTROL`` and ``STATUS`` hold these bits, and bits not listed read 0.
 
@@ -272,6 +278,17 @@ is 0 from reset until every bank has invalidated its entries. The
 initialization walk counts as held work, so ``idle`` reads 0 whenever
 ``initialized`` reads 0, and both read 1 from the same cycle on.
 
+Every update counts in ``UPDATES``, and an update that merged into a valid
+entry with the same tag counts in ``HITS`` as well, whether the entry was read
+from the SRAM or forwarded from the update ahead of it. Every other update is
+a miss: it wrote a new entry into an invalid one or evicted the old entry.
+Both counters step in the same cycle for the same update. Flush, invalidate
+and initialization walks are not updates and count in neither, and a write to
+``HITS`` leaves it unchanged. Both counts are final once ``idle`` reads 1, so
+``UPDATES`` and ``HITS`` read while ``idle`` reads 1 give the number of
+misses since reset, modulo 2^32, as ``(UPDATES - HITS) mod 2^32``. In release 1.1, 0x0028 holds no
+register and reads 0.
+
 ``flush_done`` is set when every bank has finished the walk of a flush, and
 stays set until a write with bit 2 set clears it. A set and a clearing write
 in the same cycle leave it set. An access in the cycle of the set returns the
@@ -306,6 +323,13 @@ Where requests meet
    * - a register read of a counter and the event it counts
      - the order is free, and a read returns the count before or after that
        event
+   * - reads of ``UPDATES`` and ``HITS`` under traffic
+     - each read returns a count between that counter's earlier read and the
+       number of its events so far (updates applied, or hits among them). The
+       two reads are separate
+       accesses, so no order between the two values holds (``HITS`` can read
+       above ``UPDATES``), and the misses follow only from reads while
+       ``idle`` reads 1
    * - ``STATUS.flush_done`` set and cleared in one cycle
      - the set wins, and the clearing write returns 0
    * - a setup packet and a coverage record in one cycle

@@ -62,7 +62,8 @@ cells a tile at N = 4 and 30,000 cells of the top's own, are corrected to
 55,000 a tile at N = 2 by the trial synthesis and to 57,000 at the top by the
 top's synthesis of run ``top-route-2`` (57,245 cells). The sign-off
 size check takes 1.5 times the configured count as its ceiling, 110,250 for
-the tile and 114,000 for the top, about twice the corrected estimates.
+the tile and 114,000 for the top, about twice the corrected estimates. The
+plan of release 1.1 is derived in the Size budget section.
 
 Number formats
 --------------
@@ -782,14 +783,32 @@ workload run, and corner traffic stays below it, as it did in release 1.0
 Size budget
 -----------
 
-Release 1.0 synthesized to 55,144 cells a tile at N = 2 and 56,791 cells of
-the top's own, twice the planned 36,000 at N = 4 (about 24,000 at N = 2) and
-30,000 (run ``size-1``). Release 1.1 keeps the function, the ports, the
-clocks and every target, and has at least a fifth fewer synthesized cells at
-each level: at most 44,100 in the tile and 45,400 in the top. It synthesizes
-to 41,946 cells a tile (7,230 registers) and 45,089 of the top's own (12,272
-registers), run ``size-2``. The tables set what each unit had against what
-this specification needs of it, and what release 1.1 does.
+The size rule keeps N = 2: the whole block synthesizes to 380,458 cells at
+N = 2, 440,202 at N = 3 and 497,210 at N = 4, and 2 is nearest 320,000 (run
+``size-2``). At N = 2 the tile synthesizes to 41,946 cells (7,230
+registers) and the top to 45,133 cells of its own in the sign-off's count
+(run ``release-1.1-2``), 45,089 in the unit account (12,272 registers, run
+``size-2``). That is the planned size. It is set by what each unit of the
+function needs, in the tables below, and no cell is added or left out to
+reach a figure.
+
+The tile is a shared part and N crossing evaluators. The two evaluators take
+15,440 cells, about 7,700 each, and the shared part 26,506, so the tile needs
+about 26,500 + 7,700 N cells: 41,900 at N = 2, 49,600 at N = 3 and 57,300
+at N = 4, within 2% of the 49,414 and 56,540 that the size rule's synthesis
+gives at N = 3 and 4. No unit of the top follows N, so the top needs about
+45,100 cells of its own at any N.
+
+The first plan gave 36,000 cells a tile at N = 4 (about 24,000 at N = 2)
+and 30,000 in the top. Beside four evaluators of about 7,700 cells, its
+36,000 leave about 5,000 for the shared part, which needs 26,500. In the top,
+the lanes with the crossbar and the banks alone need 29,800. Release 1.0
+synthesized to 55,144 cells a tile and 56,791 of the top's own (run
+``size-1``). Release 1.1 keeps the function, the ports, the clocks and every
+target with at least a fifth fewer synthesized cells at each level, at most
+44,100 in the tile and 45,400 in the top. The tables give each unit's cells in
+release 1.0 and as planned, which is release 1.1's count (run ``size-2``),
+what this specification needs of the unit, and what release 1.1 does.
 
 Tile
 ^^^^
@@ -798,11 +817,13 @@ Tile
    :header-rows: 1
 
    * - unit
-     - cells, 1.0 and 1.1
+     - cells, 1.0
+     - cells planned
      - what the function needs
      - release 1.1
    * - corner evaluation and edge products
-     - 19,195; 14,347
+     - 19,195
+     - 14,347 (9,212 and 5,135)
      - the plane at four corners for every pixel; edge values only for
        partial pixels, which arrive at most once every ``PARTIAL_CYCLES``
        cycles
@@ -810,71 +831,105 @@ Tile
        products (two from N = 5) that take one edge a cycle while a partial
        pixel is held (Tile pipeline)
    * - crossing evaluators
-     - 14,719; 15,440
+     - 14,719
+     - 15,440 (7,720 each)
      - N evaluators for the twelve edge and side pairs in
        ``PARTIAL_CYCLES`` cycles
      - unchanged, N evaluators taking one pair a cycle in order of edge
    * - vertex unit
-     - 5,456; 382
+     - 5,456
+     - 382
      - the plane at each vertex, a constant of the triangle, for partial
        pixels only
      - taken from the plane products in their idle cycles after a partial
        pixel, and only the in-pixel tests kept
    * - crossing operands
-     - 2,908; 1,312
+     - 2,908
+     - 1,312
      - the start corners' edge values and depths and the triangle's
        constants, held for a partial pixel's slots
      - one chain of copies, each loaded once per partial pixel
    * - packet store
-     - 3,249; 1,751
+     - 3,249
+     - 1,751
      - E entries of 368 bits
      - four entries (below)
    * - reduction, sequencer, queue, pin registers
-     - 9,617; 8,714
+     - 9,617
+     - 8,714 (3,488, 3,026, 428 and 1,772)
      - minimum and maximum over the candidates, the pixel's offsets from the
        vertices, the input queue of ``TILE_QUEUE_DEPTH`` records
      - unchanged in function
+   * - shared part, all but the evaluators
+     - 40,425
+     - 26,506
+     -
+     -
+   * - tile at N = 2
+     - 55,144
+     - 41,946
+     -
+     -
 
 Top
 ^^^
+
+The top's counts hold its 18 macros: the eight tiles in the last unit's row,
+the eight bank SRAMs and the two setup SRAMs in theirs.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells, 1.0 and 1.1
+     - cells, 1.0
+     - cells planned
      - what the function needs
      - release 1.1
    * - lanes, retirement and crossbar
-     - 25,132; 15,213
+     - 25,132
+     - 15,213
      - enough lanes for the rate (below), retirement of up to eight lanes a
        cycle in opening order through the 8x8 crossbar
      - sixteen lanes that fold eight inputs to one with shared tile orders,
        and a retire pointer over the ring of lanes in place of an age matrix
        of all lane pairs (Retirement and banks)
    * - banks with their queues and SRAMs
-     - 12,642; 14,591
+     - 12,642
+     - 14,591
      - the model-checked read, merge and write pipeline with two-entry command
        and eviction queues
      - the replaced entry goes straight into its reserved eviction slot, and
        the victim register goes; the crossbar's bank selection is counted
        here now
    * - dispatcher with the setup SRAMs
-     - 10,968; 9,688
+     - 10,968
+     - 9,688
      - the 9-cycle segment to the tile's input register, a record queue deep
        enough for the record rate, the 368 used bits of a packet
      - a record queue of three entries in place of four, and a setup skid of
        368 bits
    * - register slices
-     - 2,963; 1,840
+     - 2,963
+     - 1,840
      - one register slice each way between the center and every tile
      - one broadcast slice for each pair of neighbouring tiles, and slices
        that hold the complement, so that the scan flop's inverted output needs
        no inverter
    * - register file, eviction arbiter, front end, top itself
-     - 5,104; 3,775
+     - 5,104
+     - 3,775 (1,073, 958, 197 and 1,547)
      - as specified
      - the center input register holds the complement
+   * - top, macros included
+     - 56,809
+     - 45,107
+     -
+     -
+   * - top's own cells
+     - 56,791
+     - 45,089
+     -
+     -
 
 Derivation of L and E at N = 2. A lane lives from dealing to retirement: 5
 cycles to the tile's input register, 18 through the tile for a partial pixel,
@@ -896,14 +951,28 @@ Floorplan
 ---------
 
 The macro is a strip with its long edges north and south, between the coarse
-rasterizer and the depth unit. Its height is the tile's height plus 4.32 um
-above and below, a margin on both the row and the M4 track grid so that the
-macros' pins at the core's edges lie on tracks; its width is five times its
-height. From west to east it holds a 5 um margin, four tiles with 10 um
-channels, the center, four tiles with 10 um channels and a 5 um margin. The
-western tiles are mirrored (MY) and the eastern ones placed as drawn (R0), so
-every tile's pin edge faces the center, and every tile is flush with the
-core's north and south edges.
+rasterizer and the depth unit. From west to east it holds a 5 um margin, four
+tiles with 10 um channels, the center, four tiles with 10 um channels and a
+5 um margin. The western tiles are mirrored (MY) and the eastern ones placed
+as drawn (R0), so every tile's pin edge faces the center, and every tile is
+flush with the core's north and south edges. The strip is 5:1, its height is
+the tile's height plus an edge margin above and below, and the center takes
+the width that remains.
+
+The center must hold the bank row: four facing pairs of 16.72 um bank SRAMs,
+each pair with a 6 um logic channel between its pin edges, and 8 um between
+pairs and at the row's ends, 197.76 um in all. The tile's outline is solved
+from its cell area so that the strip is 5:1 with a center of exactly that
+width. With ``A`` the tile's area, ``H`` its height, 4.05 um edge margins and
+the widths above::
+
+    5 (H + 2 x 4.05) = 2 x 5 + 8 A / H + 8 x 10 + 197.76
+
+The floorplan script rounds ``H`` up to an even number of rows and the width
+``A / H`` up to four sites. The top then rounds each edge margin up to
+4.32 um, twice the 2.16 um step at which a row edge is also an M4 track, so
+that the macros' pins at the core's edges lie on tracks. That widens the
+center past the bank row's need.
 
 .. list-table::
    :header-rows: 1
@@ -912,34 +981,55 @@ core's north and south edges.
      - size
      - derivation
    * - tile
-     - 85.752 x 190.080 um
-     - 9,067 um² of cells after scan swap, grown by 22% for repair, the
-       scan_en tree and hold buffers, at 68% utilization (67.6% in run
-       ``tile-signoff-1``), height solved so that the strip is 5:1 with a
-       center of about 216 um (4.05 um margins in that solution)
+     - 71.280 x 163.620 um (11,662.8 um²)
+     - 6,497.7 um² of cells after scan swap, grown by 22% for repair, the
+       scan_en tree and hold buffers, at 68% utilization: ``A`` = 11,657.6
+       um², so ``H`` = 163.52 um, rounded to 606 rows, and a width of 1,320
+       sites (run ``area-layout-1``); 64.7% of the outline is cells and taps
+       after routing (run ``release-1.1-2``)
    * - strip (die)
-     - 993.60 x 198.72 um
-     - 5:1
+     - 861.30 x 172.26 um (148,368 um²)
+     - the tile's height and two 4.32 um margins, 5:1
    * - center
-     - 217.6 um wide
-     - two setup SRAMs (33.25 x 46.8 um) and eight bank SRAMs (16.72 x 42
-       um) with their logic
+     - 201.06 um wide
+     - 861.30 um less two 5 um margins, eight tiles and eight 10 um
+       channels; the bank row takes 197.76 um of it, so the pairs stand
+       8.66 um apart
+
+The floorplan script refuses a center in which the pairs would stand less
+than 7.5 um apart, and a core lower than a bank SRAM, a setup SRAM and 40 um
+of logic between them (42 + 46.8 + 40 um against 163.62 um).
 
 The tile's signal pins are on its west edge in M4, its clock pin in the
 middle of that edge, and its supply pins are M5 straps; it routes on M1 to
 M5. In the center the two setup SRAMs sit at the north edge with their pin
 edges facing the dispatcher between them, under the rasterizer pins in the
-middle third of the north edge. The eight bank SRAMs stand along the south
-edge in four facing pairs, each pair's pins on a shared logic channel, with
-the depth-unit pins in the middle third of the south edge. The register port,
+middle third of the north edge. A 606-row tile puts the core's north edge off
+the M4 track grid, so the setup SRAMs end up to one 48 nm track below that
+edge, never above it. The eight bank SRAMs stand along the south edge in four
+facing pairs, each pair's pins on a shared logic channel, with the
+depth-unit pins in the middle third of the south edge. The register port,
 ``clk_reg`` and ``rst_reg_n`` are on the west edge, ``clk`` and ``rst_n`` at
 the north center, and the scan ports on the south edge outside the middle
 third, on the side of the tiles whose chains they carry. Taps in the short
-channel rows are added by script. The top routes signals on M1 to M7; M6
-straps every 5.4 um and M7 straps every 10.8 um join the tiles' M5 and the
-center's grid to an M8 and M9 mesh, every 30 um, that carries the macro's
-supply pins. The M6 and M7 pitches are set by the drop at the SRAMs and the
-tiles, whose currents reach the grid through their own M4 and M5 pins.
+channel rows are added by script.
+
+The top routes signals on M1 to M7. Over each inner tile, M6 carries the
+signals of the three tiles beyond it and one broadcast bus, 561 signals on
+26% of the 2,177 M6 tracks that the supply straps leave free (run
+``area-layout-1``). The floorplan script fails above half.
+
+The tile's grid has M1 and M2 rails and M5 straps every 5.4 um, which are
+its supply pins. In the top, M6 straps every 5.4 um and M7 straps every
+10.8 um join the tiles' M5 and the center's grid to an M8 and M9 mesh, 1.6
+um straps every 15 um, that carries the macro's supply pins. The M6 and M7
+pitches are set by the drop at the SRAMs and the tiles, whose currents reach
+the grid through their own M4 and M5 pins. The M8 and M9 pitch is set by the
+tiles of release 1.1, which draw more power on less area than those of
+release 1.0: with straps every 30 um the top's drop at the tiles' pins was
+2.46% on ``VDD`` and 2.39% on ``VSS`` against the top's 2% (run
+``record-1.1``), and with straps every 15 um it is 1.41% and 1.44% (run
+``release-1.1-2``).
 
 Clocking
 --------
