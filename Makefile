@@ -30,6 +30,15 @@ TOP := build/dbg_top
 TILE_RTL := $(call design_files,dbg_tile)
 TOP_RTL := $(call design_files,dbg_top)
 
+# Release 1.2's top is an ECO on the routed top of release 1.1. Its RTL, model, bench and
+# specification are patches in eco/hits/, applied here to a copy under build/ before every run of
+# make, so that each target that reads them sees them; files whose content is unchanged keep their dates.
+HITS := build/dbg_top_hits
+HITS_SRC := build/hits_src
+HITS_APPLY := $(shell mkdir -p build && bash scripts/apply_patches.sh eco/hits $(HITS_SRC) > build/hits_apply.log 2>&1 && echo ok)
+$(if $(HITS_APPLY),,$(error the patches of eco/hits do not apply: $(shell cat build/hits_apply.log)))
+HITS_RTL := $(call design_files,dbg_top_hits)
+
 .PHONY: all synth floorplan place tile-synth tile-floorplan tile-place tile-abstract \
         tile-cts tile-route \
         tile-eco tile-final tile-gds top-cts top-route top-eco top-final top-gds \
@@ -108,6 +117,36 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(FLOW_COMMON) flow/strip.tcl flow/dbg_
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/dbg_top/place.tcl
 	$(call layout,dbg_top,flow/dbg_top/place.tcl,3_place)
+
+# the patched top, synthesized as the base is; the ECO's sign-off compares its final netlist with this one
+.PHONY: hits-synth
+hits-synth: $(HITS)/1_synth.v
+$(HITS)/1_synth.v: $(HITS_RTL) constraints/dbg_top.func.sdc tools/synth.tcl $(TILE)/dbg_tile.lef
+	$(call synthesize_into,dbg_top,$(HITS_RTL),constraints/dbg_top.func.sdc,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib,dbg_tile,$(HITS))
+	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(HITS)/1_synth.log
+
+# the ECO on the base's routed and repaired top, before fill: the plan of new cells, their
+# placement, routing and repair, then fill and the views as for the base
+.PHONY: hits-eco hits-final hits-gds
+hits-eco: $(HITS)/5_eco.odb
+hits-final: $(HITS)/6_final.odb
+hits-gds: $(HITS)/6_final.gds
+
+$(HITS)/eco_plan.tcl: $(HITS)/1_synth.v $(TOP)/6_final.v scripts/eco_hits_plan.py
+	SYNTH=$(HITS)/1_synth.v BASE=$(TOP)/6_final.v LIBS="$(CELL_LIBS)" OUT=$@ $(PYTHON) scripts/eco_hits_plan.py
+
+$(HITS)/5_eco.odb: $(TOP)/5_eco.odb $(HITS)/eco_plan.tcl flow/dbg_top/eco_hits.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
+	$(call layout,dbg_top_hits,flow/dbg_top/eco_hits.tcl,5_eco,THREADS=$(ROUTE_THREADS) BASE_DIR=$(TOP))
+
+$(HITS)/6_final.odb: $(HITS)/5_eco.odb flow/dbg_top/final.tcl
+	$(call layout,dbg_top_hits,flow/dbg_top/final.tcl,6_final)
+
+$(HITS)/6_final.def $(HITS)/6_final.v $(HITS)/6_final.spef: $(HITS)/6_final.odb ;
+
+$(HITS)/6_final.gds: $(HITS)/6_final.def $(TILE)/6_final.gds $(TILE)/dbg_tile.lef scripts/def_to_gds.py
+	DEF=$< LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(TILE)/dbg_tile.lef" \
+	  GDS_IN="$(CELL_GDS) $(TILE)/6_final.gds" NO_LAYOUT="$(RAM_NAMES)" OUT=$@ TOP=dbg_top \
+	  $(KLAYOUT) -zz -r scripts/def_to_gds.py
 
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
