@@ -9,7 +9,7 @@ fi
 check=$1
 level=$2
 simulator=${SIMULATOR:-poppy}
-work=build/$level/$check
+work=${WORK_DIR:-build/$level/$check}
 rm -rf "$work"
 mkdir -p "$work/models"
 
@@ -20,7 +20,8 @@ for file in "$cells"/asap7sc7p5t_*_RVT_*.v; do
 done
 models=("$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v" "$work"/models/*.v)
 
-# a scratch copy of either netlist can stand in for the placed one
+# a scratch copy of either netlist can stand in for the placed one, and the ECO top for the base
+# (TOP_DIR and WORK_DIR then name its folders)
 # The kit's 64x256 model is an empty box, so that memory reads as unknown, as after power-up.
 tile_netlist=${TILE_NETLIST:-build/dbg_tile/3_place.v}
 top_netlist=${TOP_NETLIST:-build/dbg_top/3_place.v}
@@ -34,7 +35,7 @@ bench=tests/$check/${level#dbg_}_${check}_tb.sv
 sources=("$bench")
 options=()
 if [ "$check" = scan ]; then
-  python3 tests/scan/chain_table.py "$work/chains.txt" build/dbg_tile $([ "$level" = dbg_top ] && echo build/dbg_top)
+  python3 tests/scan/chain_table.py "$work/chains.txt" build/dbg_tile $([ "$level" = dbg_top ] && echo "${TOP_DIR:-build/dbg_top}")
   sources+=(tests/scan/scan_shift.sv)
   options+=("+chains=$work/chains.txt")
 fi

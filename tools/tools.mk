@@ -31,12 +31,13 @@ endef
 define layout
 	$(4) BUILD_DIR=build/$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit $(2) > build/$(1)/$(3).log 2>&1 \
 	  || { tail -30 build/$(1)/$(3).log; exit 1; }
-	grep -E "^stage |^floorplan:|^scan:" build/$(1)/$(3).log || true
+	grep -E "^stage |^floorplan:|^scan:|^eco:" build/$(1)/$(3).log || true
 endef
 
-# equivalence of the last netlist of level $(1) with its RTL $(2), black boxes $(3), macro Liberty $(4)
+# equivalence of the last netlist of level $(1) with its RTL $(2), black boxes $(3), macro Liberty $(4),
+# in build folder $(5) where it is not the level's own
 define prove_equal
-	BUILD_DIR=build/$(1) DESIGN=$(1) RTL_FILES="$(2)" BLACKBOXES="$(3)" LIB_FILES="$(CELL_LIBS) $(4)" \
+	BUILD_DIR=$(if $(5),$(5),build/$(1)) DESIGN=$(1) RTL_FILES="$(2)" BLACKBOXES="$(3)" LIB_FILES="$(CELL_LIBS) $(4)" \
 	  SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) THREADS=$(THREADS) \
 	  bash tools/equiv.sh
 endef
