@@ -413,7 +413,9 @@ def main():
     # read port: HITS at word 10 ORed into the read word. The read word's crossing path from the
     # address register had a few picoseconds in hand, so its cells are LVT.
     address = {bit: ("pin", f"u_reg_front.address_pin[{bit}]$_DFF_P_", "QN") for bit in range(2, 16)}
-    read_twin = "u_regfile.read_data[0]$_DFF_P_"
+    # the decode stands by the address register at the pins, and one wire takes the word's match
+    # to the read word
+    read_twin = ""
     groups = [(2, 4, 6, 7), (8, 9, 10, 11), (12, 13, 14, 15)]
     for index, bits in enumerate(groups):
         body = " ".join(f"{pin} {tcl_ref(address[bit])}" for pin, bit in zip("ABCD", bits))

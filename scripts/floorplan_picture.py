@@ -123,6 +123,15 @@ for unit, boxes in sorted(units.items(), key=lambda item: -len(item[1])):
     upright = ys[2] - ys[0] > 2 * (xs[2] - xs[0])
     label(unit.removeprefix("u_"), pya.DPoint(xs[1], ys[1]), 8, upright, True)
 
+# cells that an ECO added to its start, marked over the units
+eco_cells = []
+if os.environ.get("START_DEF"):
+    start_names = {name for name, _, _, _ in placed_cells(os.environ["START_DEF"])[0]}
+    eco_cells = [box for name, _, _, box in top_cells if name not in start_names]
+    if not eco_cells:
+        raise RuntimeError("no cell of " + os.environ["DEF"] + " is new against " + os.environ["START_DEF"])
+    draw("eco", region(box.enlarged(1.2, 1.2) for box in eco_cells))
+
 # legend under the strip
 x = die.left
 for kind, members in kinds.items():
@@ -134,6 +143,11 @@ for kind, members in kinds.items():
     glyphs.move(int((x + 10) / picture.dbu), int((die.bottom - 14) / picture.dbu))
     draw("label", glyphs)
     x += 18 + glyphs.bbox().width() * picture.dbu
+if eco_cells:
+    draw("eco", pya.DBox(x, die.bottom - 14, x + 8, die.bottom - 6))
+    glyphs = font.text("ECO cells (%d)" % len(eco_cells), picture.dbu, 8)
+    glyphs.move(int((x + 10) / picture.dbu), int((die.bottom - 14) / picture.dbu))
+    draw("label", glyphs)
 
 # view, drawn bottom to top in list order
 view = pya.LayoutView()
@@ -146,7 +160,7 @@ unit_colors = [0xf2a541, 0xa78bfa, 0x4cc9f0, 0xf25c54, 0x52b788, 0xf7a1c4,
                0x3a86ff, 0xc9a227, 0x8c5e3c, 0xd100d1, 0x06d6a0, 0x6b705c]
 styles = [("die", 0x000000, True), ("tile_cells", 0xa9bccf, False), ("glue", 0xd6d6d6, False)]
 styles += [(kind, unit_colors[index % len(unit_colors)], False) for index, kind in enumerate(kinds)]
-styles += [("tile", 0x303030, True), ("sram", 0x4a4060, False), ("halo", 0xffffff, False),
+styles += [("tile", 0x303030, True), ("sram", 0x4a4060, False), ("eco", 0xe00000, False), ("halo", 0xffffff, False),
            ("label", 0x000000, False)]
 for layer, color, hollow in styles:
     node = pya.LayerPropertiesNode()

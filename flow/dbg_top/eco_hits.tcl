@@ -58,11 +58,12 @@ proc existing_pin_net {inst_name pin} {
   return $net
 }
 
-# references other than the reset, which needs the cell's place
+# references other than the reset, which needs the cell's place. New nets take a suffix, since a
+# netlist may not give a net and a cell one name.
 proc resolve {ref} {
   lassign $ref kind first second
   switch $kind {
-    new { return [eco_net $first] }
+    new { return [eco_net ${first}_net] }
     pin { return [existing_pin_net $first $second] }
     net {
       set net [$::block findNet $first]
@@ -124,6 +125,7 @@ proc nearest_reset_net {parity location} {
 
 # new cells, each first placed on its twin where it has one
 set new_cells {}
+set register_taps {}
 set placed_at [dict create]
 proc add_cell {name master twin connections} {
   set master_object [$::db findMaster $master]
@@ -145,6 +147,9 @@ proc add_cell {name master twin connections} {
       lappend resets $pin [lindex $ref 1]
     } else {
       [$inst findITerm $pin] connect $net
+      if {[lindex $ref 0] eq "pin" && [lindex $ref 2] eq "QN"} {
+        lappend ::register_taps $inst $pin $net
+      }
     }
   }
   return [list $inst $resets]
@@ -228,6 +233,47 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# A register's output is read from the copy of its net, behind the repair's buffers and not behind
+# hold buffers, that comes nearest the new cell, so that no long wire leaves the register's own pin.
+proc nearest_copy {net location} {
+  lassign $location x y
+  set best $net
+  set best_distance 1e18
+  set front [list $net]
+  set seen {}
+  while {[llength $front]} {
+    set front [lassign $front current]
+    if {[$current getName] in $seen} continue
+    lappend seen [$current getName]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} continue
+      lassign [$inst getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best_distance && ![dict exists $::placed_at [$inst getName]]} {
+        set best $current
+        set best_distance $distance
+      }
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match hold* [$inst getName]] && \
+            [dict exists $::start [$inst getName]]} {
+        lappend front [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $best
+}
+set moved_taps 0
+foreach {inst pin net} $register_taps {
+  set copy [nearest_copy $net [$inst getLocation]]
+  if {$copy ne $net} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $copy
+    incr moved_taps
+  }
+}
+puts "eco: [expr {[llength $register_taps] / 3}] register outputs read, $moved_taps of them from a buffered copy nearer by"
+
 # each reset input takes the nearest net of the reset tree of its polarity
 foreach {inst resets} $pending_resets {
   foreach {pin parity} $resets {
@@ -268,7 +314,7 @@ puts "eco: [llength $eco_registers] registers and gates added, [expr {[llength $
 set counter_clock [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] eco_hits_counter_clock_buffer]
 lappend new_cells $counter_clock
 [$counter_clock findITerm A] connect [[$gate findITerm GCLK] getNet]
-set counter_leaf [eco_net eco_hits_counter_clock_leaf]
+set counter_leaf [eco_net eco_hits_counter_clock_leaf_net]
 [$counter_clock findITerm Y] connect $counter_leaf
 set xs {}
 set ys {}
@@ -437,6 +483,56 @@ foreach inst [$block getInsts] {
   dict incr added $kind
 }
 puts "eco: cells added: [dict get $added logic] of the plan, [expr {[dict exists $added buffer] ? [dict get $added buffer] : 0}] repair buffers, [expr {[dict exists $added hold] ? [dict get $added hold] : 0}] hold buffers; start cells moved 0, removed 0, of the same footprint $swapped"
+
+# chains as stitched now, from each scan input through scan buffers to its output
+proc trace_chain {index} {
+  set block [ord::get_db_block]
+  set out [$block findBTerm "scan_out\[$index\]"]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while {[llength $flops] < 5000} {
+    set next {}
+    set reached_out 0
+    set front [list $net]
+    set seen {}
+    while {[llength $front]} {
+      set front [lassign $front current]
+      if {[$current getName] in $seen} continue
+      lappend seen [$current getName]
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq [$out getName]} {
+          set reached_out 1
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend next $inst
+        } elseif {[string match BUF* $master]} {
+          lappend front [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {[llength $next] > 1} {
+      error "eco: chain $index branches after [llength $flops] flops"
+    }
+    if {[llength $next] == 1} {
+      lappend flops [lindex $next 0]
+      set net [[[lindex $next 0] findITerm QN] getNet]
+    } elseif {$reached_out} {
+      return $flops
+    } else {
+      error "eco: chain $index ends after [llength $flops] flops without reaching its output"
+    }
+  }
+  error "eco: chain $index does not end"
+}
+for {set chain 64} {$chain < 80} {incr chain} {
+  set flops [trace_chain $chain]
+  puts "scan: chain $chain on [clock_root [[lindex $flops 0] findITerm CLK]], [llength $flops] flops"
+}
 
 extract_to $build_dir/5_eco.spef
 report_stage 5_eco

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Usage: chain_table.py OUT TILE_DIR [TOP_DIR]"""
+"""Usage: chain_table.py OUT TILE_DIR [TOP_DIR]
+
+A top whose chains were changed after placement names the log and netlist that hold its chains in
+TOP_CHAIN_LOG and TOP_CHAIN_NETLIST (by default 3_place.log and 3_place.v)."""
+import os
 import re
 import sys
 from pathlib import Path
@@ -16,8 +20,8 @@ def package_value(name):
     return int(match.group(1))
 
 
-def stitched_chains(folder, first, count):
-    log = Path(folder) / "3_place.log"
+def stitched_chains(folder, first, count, log_name="3_place.log", netlist_name="3_place.v"):
+    log = Path(folder) / log_name
     chains = {}
     for line in log.read_text().splitlines():
         if not line.startswith("scan: chain"):
@@ -31,7 +35,7 @@ def stitched_chains(folder, first, count):
         sys.exit(f"chain_table: {log} lists chains {sorted(chains)}, expected {first} to {first + count - 1}")
 
     # every scan flop of the netlist on one of the chains
-    netlist = Path(folder) / "3_place.v"
+    netlist = Path(folder) / netlist_name
     with netlist.open() as handle:
         flops = sum(1 for line in handle if SCAN_FLOP.match(line))
     if flops != sum(chains.values()):
@@ -48,7 +52,9 @@ def main():
     table = dict(tile)
     if len(sys.argv) == 4:
         tiles = package_value("TILES")
-        top = stitched_chains(sys.argv[3], tiles * tile_chains, package_value("TOP_SCAN_CHAINS"))
+        top = stitched_chains(sys.argv[3], tiles * tile_chains, package_value("TOP_SCAN_CHAINS"),
+                              os.environ.get("TOP_CHAIN_LOG", "3_place.log"),
+                              os.environ.get("TOP_CHAIN_NETLIST", "3_place.v"))
         table = {tile_index * tile_chains + chain: length
                  for tile_index in range(tiles) for chain, length in tile.items()}
         table.update(top)
