@@ -135,10 +135,11 @@ proc add_cell {name master twin connections} {
   if {[$::block findInst $name] ne "NULL"} {
     error "eco: $name exists already"
   }
-  set inst [odb::dbInst_create $::block $master_object $name]
+  # brackets escaped as the netlist reader stores them, or parasitics miss the cell's pins
+  set inst [odb::dbInst_create $::block $master_object [string map {[ \\[ ] \\]} $name]]
   lappend ::new_cells $inst
   if {$twin ne "" && [$::block findInst $twin] ne "NULL"} {
-    dict set ::placed_at $name [[$::block findInst $twin] getLocation]
+    dict set ::placed_at [$inst getName] [[$::block findInst $twin] getLocation]
   }
   set resets {}
   foreach {pin ref} $connections {
