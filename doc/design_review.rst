@@ -8,7 +8,9 @@ runs carry the prefix ``tile:``. A third set (R3) was taken on the size budget
 of release 1.1 (specification, Size budget) before its RTL changes, and each
 row gives what the RTL of release 1.1 does about it. The project's own
 benches are named by their make target (``latency``, ``rate``) or, for the
-tile's extra benches, by their top module.
+tile's extra benches, by their top module. A fourth set (ER) was taken on
+the plan of release 1.2, which adds ``HITS`` as a functional ECO on the routed
+top of release 1.1 (specification, Hit counter).
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +286,57 @@ tile's extra benches, by their top module.
      - N evaluators again, each taking one of the twelve pairs a cycle in
        order of edge (specification, Tile pipeline).
      - tile bench at N = 2 to 6, run ``size-2``
+   * - ER-1
+     - Eight partial pixels a triangle on one screen tile give an update
+       every 6 cycles, almost all hits. ``UPDATES`` read first and ``HITS``
+       about 108 cycles later read 10 and 27, so the planned rule that
+       ``HITS`` never exceeds ``UPDATES`` at a read is false, and ``UPDATES``
+       also wraps first.
+     - serious
+     - Both counters step in the same cycle for the same update and are
+       final when ``idle`` reads 1. The misses are (``UPDATES`` - ``HITS``)
+       mod 2^32 when both are read while idle. Under traffic each lies
+       between its earlier read and the model's count, and no order is given
+       (interface, Registers).
+     - top bench with the ECO's patch: the idle check after every test and
+       the bounded reads under traffic
+   * - ER-2
+     - An ICGx1 hung on a leaf net and driving 32 SDFHx1 clock pins gives
+       about 110 ps of delay and a slew near the 320 ps limit, so the new
+       flops would be clocked about 110 ps after their leaf, against 80.4 ps
+       of skew over all registers and a limit of 120.
+     - serious
+     - The counter's gate hangs one level above the leaves and drives its
+       flops through one clock buffer. Of the nets above the leaves near the
+       counter, the layout keeps the one that clocks the new flops nearest
+       the ``UPDATES`` counter's flops.
+     - own checks ``clock-skew`` and ``flat-timing`` (hold at FF) on the ECO
+       top
+   * - ER-3
+     - Repair upsizes a BUFx2 to a BUFx4 in a packed row after the ECO adds
+       loads, the legalizer moves it or a neighbour, and the frozen placement
+       fails.
+     - serious
+     - Every start cell is locked in place and kept from repair, so that
+       repair only sizes new cells and adds buffers in free sites. The
+       layout stage fails if a start cell moved, was removed, or took a
+       master of another footprint.
+     - the frozen check and the ``cells_moved`` goal of the ECO's sign-off
+   * - ER-4
+     - A configuration was read as needing a locked limits file of its own
+       name.
+     - minor
+     - None needed: the ECO's configuration includes the top's locked limits
+       file unchanged, which the lock check accepts and which fails it once
+       that file changes.
+     - lock check of the ECO's sign-off
+   * - ER-5
+     - With only the synthesized netlist changed, the ECO's configuration
+       would still name release 1.1's RTL, bench and model. Its RTL check
+       then fails at the first read of 0x0028, and its unchanged bench reads
+       0x0028 only after reset, so a mutant of the hit decision survives.
+     - serious
+     - The ECO's design file names the patched RTL, model, bench and
+       specification, which make copies under ``build/`` before every run,
+       CI's included.
+     - the ECO's sign-off fault ``hits_decision``, caught by the bench alone

@@ -1,7 +1,7 @@
 diff -ru a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-25 03:25:38.545106901 +0000
-+++ b/doc/specification.rst	2026-12-25 03:25:38.708732653 +0000
-@@ -646,6 +646,62 @@
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -646,6 +646,72 @@
  under the write pointer while the update ahead pushes its victim), and each
  counterexample of the first five is a directed bench case.
  
@@ -49,17 +49,27 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
 +in place.
 +No existing register holds the hit decision, because the victim flag is 0
 +both for a hit and for a miss into an invalid entry. The decision is
-+therefore tapped from the merge-and-forward loop's own nets, at the net with
-+the least load, and the loop's slack may fall at most 3 ps below release
-+1.1's (+19.1 ps in the top's view, +18.3 ps flat). The eight hit events
-+follow the route of the eight update events from the banks to the register
-+file, which stands in the channel between tiles 0 and 1, and their repeaters
-+stand beside those of the update events. The counter's clock gate hangs one
-+level above the leaves of the clock tree and drives the counter's flops
-+through a clock buffer, placed so that their clock arrives within the tree's
-+spread. The other new flops join the leaf nets of their neighbours. Every new
-+flop is a scan flop, stitched into the top's chains, each of which stays
-+within 1,500 flops.
++therefore built from the merge-and-forward loop's own nets. In each bank the
++ECO takes one net of the tag compare, the read hit itself or the read hit
++already combined with the forward select, whichever needs the fewest new
++cells, and adds one gate input to it. The forward select and the forwarded
++hit are read at their registers. The loop's slack may fall at most 3 ps below
++release 1.1's (+19.1 ps in the top's view, +18.3 ps flat).
++
++The hit events take the update events' route: each bank's ``ev_hit`` stands
++beside its ``ev_update`` and each ``hit_event`` beside its ``update_event``
++in the center, the hit count beside the update count in the channel between
++tiles 2 and 3, and the counter beside ``UPDATES`` in the channels between
++tiles 0 and 1 and between tiles 1 and 2, where the register file stands. The
++repeaters that the ECO's repair adds stand in the same channels. The decode
++of word 10 stands by the address register at the pins. The counter's clock gate hangs one level
++above the leaves of the clock tree, on the net that drives the leaf buffer of
++nearby registers, and drives the counter's flops through one clock buffer.
++Of the nets above the leaves within 40 um of the counter, the one that clocks
++its flops nearest the ``UPDATES`` counter's flops is taken, so that their
++clock arrives within the tree's spread. The other new flops join the leaf
++nets of their neighbours. Every new flop is a scan flop, inserted in its
++neighbour's chain, and every chain stays within 1,500 flops.
 +
  Latency
  -------
