@@ -93,6 +93,61 @@ final flush, and watches the register port's four-phase protocol.
        sweep in which every lane is the slow one at spacings 1 to 7; each
        tile in turn held back behind the others while entries are reused
 
+Release 1.2 bench
+^^^^^^^^^^^^^^^^^
+
+Release 1.2's ECO top is checked by the top bench with the ECO's patch
+applied, as make applies it under ``build/hits_src``, against the model with
+its patch. The patch adds checks and removes none. The read of 0x0028 among
+the unmapped addresses moves to 0x0030, since 0x0028 is now ``HITS``.
+
+* After every run the bench waits for ``idle``, checks ``HITS`` against the
+  model's hits and (``UPDATES`` - ``HITS``) mod 2^32 against the model's
+  misses.
+* The reads under traffic take ``HITS`` too, each between its earlier read
+  and the model's count.
+* The ``registers`` run checks its reset value, and that writes of 0 and of
+  all ones leave it unchanged.
+* A ``hits`` run gives directed cases, each checked for its exact steps of
+  ``UPDATES``, ``HITS`` and evictions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - updates, hits, evictions
+   * - a miss into an invalid entry
+     - 1, 0, 0
+   * - a hit from the SRAM read
+     - 1, 1, 0
+   * - a miss that evicts
+     - 1, 0, 1
+   * - eight updates to one screen tile from an invalid entry (forwarded hits)
+     - 8, 7, 0
+   * - two tags in turn on one entry (forwarded misses)
+     - 8, 0, 8
+   * - tags in pairs on one entry (forwarded hits right after misses)
+     - 8, 3, 5
+   * - a hit in every bank
+     - 16, 8, 0
+   * - updates just after a flush
+     - 3, 1, 11
+   * - updates just after an invalidate
+     - 2, 1, 0
+
+The ECO's sign-off plants one fault of its own, ``hits_decision``, which takes
+the registered hit from the SRAM read alone and drops the forwarded hit. The
+bench alone must fail on it, and does, in its ``directed`` and ``hits`` runs
+(run ``eco-hits-1``). On the patched RTL the sign-off command's mutants give
+27 of 30 caught (one more proved equivalent) and 17 of 20 in control logic,
+the same survivors as release 1.1, and coverage is 100% of lines and 99.0%
+of branches. The bench cannot see forwarding directly. A probe of bank 0's
+signals, outside the repository, showed three forwarded hits, three
+forwarded misses and three forwarded hits right after a miss in the
+``hits`` run, but a change of the bank's timing could move those cases off
+the forward path while their counts still pass. Counter wrap at 2^32 is not
+exercised, as for the other counters.
+
 Project benches
 ---------------
 
