@@ -453,15 +453,19 @@ skew-%: layout
 # the bank's merge-and-forward loop at SS, flat, and as the top's sign-off sees it from the routed
 # DEF, which the top's view extracts afresh in OpenROAD
 bank-loop: bank-loop-flat bank-loop-top
-BANK_LOOP_GREP = grep -E "^(FAIL|PEND|note|parasitics:|design:|banks:)|^bank loop [a-z]+( u_bank[0-9]+)?:|^outside the loop [a-z]+: worst"
+BANK_LOOP_GREP = grep -E "^(ok|FAIL|PEND|note|parasitics:|design:|banks:)|^bank loop [a-z]+( u_bank[0-9]+)?:|^outside the loop [a-z]+: worst"
+# The ECO top's loop may fall at most 3 ps below release 1.1's: +19.1 ps in the top's view and
+# +18.3 ps flat (run release-1.1-2).
+LOOP_FLOOR_TOP ?= $(if $(filter $(HITS),$(RELEASE_TOP)),16.1)
+LOOP_FLOOR_FLAT ?= $(if $(filter $(HITS),$(RELEASE_TOP)),15.3)
 bank-loop-flat: layout
 	mkdir -p $(OWN)
-	$(FLAT_ENV) VIEW=flat $(STA) -no_init -exit -threads 4 scripts/bank_loop.tcl \
+	$(FLAT_ENV) LOOP_FLOOR_PS=$(LOOP_FLOOR_FLAT) VIEW=flat $(STA) -no_init -exit -threads 4 scripts/bank_loop.tcl \
 	  > $(OWN)/bank_loop_flat.log 2>&1; status=$$?; $(BANK_LOOP_GREP) $(OWN)/bank_loop_flat.log; exit $$status
 bank-loop-top: layout
 	mkdir -p $(OWN)
 	SRAM_LIBS="$(SRAM_LIBS)" TOP_DEF=$(RELEASE_TOP)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef TILE_LIB=$(TILE)/dbg_tile_SS.lib \
-	  SPEF_OUT=$(OWN)/bank_loop_top.spef VIEW=top $(OPENROAD) -no_init -exit -threads 4 scripts/bank_loop.tcl \
+	  SPEF_OUT=$(OWN)/bank_loop_top.spef LOOP_FLOOR_PS=$(LOOP_FLOOR_TOP) VIEW=top $(OPENROAD) -no_init -exit -threads 4 scripts/bank_loop.tcl \
 	  > $(OWN)/bank_loop_top.log 2>&1; status=$$?; $(BANK_LOOP_GREP) $(OWN)/bank_loop_top.log; exit $$status
 
 vt-mix: layout
@@ -474,7 +478,8 @@ tile-utilization: layout
 own-checks-test:
 	$(FLAT_ENV) TILE_DEF=$(TILE)/6_final.def TOP_DEF=$(RELEASE_TOP)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef \
 	  TILE_LIB=$(TILE)/dbg_tile_SS.lib STA=$(STA) OPENROAD=$(OPENROAD) bash tests/own_checks/run.sh \
-	  vt_mix utilization unlinked parasitics unannotated slack skew skew_limit skew_reference bank_loop bank_loop_parasitics
+	  vt_mix utilization unlinked parasitics unannotated slack skew skew_limit skew_reference bank_loop bank_loop_parasitics \
+	  bank_loop_floor
 
 
 clean:

@@ -312,6 +312,16 @@ if {$outside_slack < $worst_slack} {
 report_checks -path_delay max -from [dict get $outside start_object] -to [dict get $outside end_object] \
   -format full_clock_expanded -fields {input_pins slew cap fanout} -digits 1
 
+# an ECO may cost the loop a bounded share of its slack
+if {[info exists ::env(LOOP_FLOOR_PS)] && $::env(LOOP_FLOOR_PS) ne ""} {
+  if {$worst_slack < $::env(LOOP_FLOOR_PS)} {
+    puts [format "FAIL bank loop %s: worst %.1f ps, below the floor of %.1f ps" $view $worst_slack $::env(LOOP_FLOOR_PS)]
+    incr failures
+  } else {
+    puts [format "ok   bank loop %s: worst %.1f ps, at or above the floor of %.1f ps" $view $worst_slack $::env(LOOP_FLOOR_PS)]
+  }
+}
+
 if {$failures} {
   puts "bank loop $view: FAIL, $failures miss(es)"
   exit 1

@@ -138,6 +138,11 @@ PY
       expect_fail bank_loop_parasitics env VIEW=top SPEF_OUT=$OUT/bank_loop_parasitics.spef TOP_DEF=$OUT/top_unrouted_net.def TILE_LEF=$TILE_LEF TILE_LIB=$TILE_LIB \
         $OPENROAD -no_init -exit -threads 4 scripts/bank_loop.tcl
       ;;
+    bank_loop_floor)
+      # the untouched layout held to a floor above its loop's slack
+      expect_fail bank_loop_floor env VIEW=top LOOP_FLOOR_PS=40 SPEF_OUT=$OUT/bank_loop_floor.spef TOP_DEF=$TOP_DEF TILE_LEF=$TILE_LEF TILE_LIB=$TILE_LIB \
+        $OPENROAD -no_init -exit -threads 4 scripts/bank_loop.tcl
+      ;;
     skew_limit)
       # the untouched layout held to half the specification's limit
       : > $OUT/skew_pending
