@@ -272,3 +272,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 7,487.3 (tile), 12,455 (top's own)
      - ``release-1.1.rst``
+   * - eco-hits-1
+     - dbg_top (ECO)
+     - the hit counter added to the routed top of release 1.1 as an ECO, four
+       tries, fill and GDS; equivalence, layout checks, own checks
+     - +4.9 (flow's final); flat +3.1
+     - 0
+     - +5.3 (flow's final); flat +0.6
+     -
+     - 0
+     - 348 cells added, none moved
+     - ``eco-hits-1.rst``
