@@ -31,3 +31,20 @@ dbg_top,setup_slack_ns,0.010593
 dbg_top,synth_cells,45133
 dbg_top,timed_endpoints,69289
 dbg_top,wire_length_um,1.24674e+06
+dbg_top_hits,bench_edge_cycles_per_record,13
+dbg_top_hits,bench_edge_cycles_per_record_horizontal,13
+dbg_top_hits,bench_partial_pixels_per_kcycle,1330
+dbg_top_hits,bench_result_to_write_cycles,8
+dbg_top_hits,cell_area_um2,12504.3
+dbg_top_hits,core_area_um2,140908
+dbg_top_hits,die_area_um2,148368
+dbg_top_hits,excepted_endpoints,426
+dbg_top_hits,exceptions,15
+dbg_top_hits,hold_slack_ns,0.003198
+dbg_top_hits,max_delays_ns,5.7407
+dbg_top_hits,period_ns,0.7407
+dbg_top_hits,power_mw,150.426
+dbg_top_hits,setup_slack_ns,0.010593
+dbg_top_hits,synth_cells,45393
+dbg_top_hits,timed_endpoints,69592
+dbg_top_hits,wire_length_um,1.25198e+06
