@@ -286,8 +286,8 @@ Both counters step in the same cycle for the same update. Flush, invalidate
 and initialization walks are not updates and count in neither, and a write to
 ``HITS`` leaves it unchanged. Both counts are final once ``idle`` reads 1, so
 ``UPDATES`` and ``HITS`` read while ``idle`` reads 1 give the number of
-misses since reset, modulo 2^32, as ``(UPDATES - HITS) mod 2^32``. In release 1.1, 0x0028 holds no
-register and reads 0.
+misses since reset, modulo 2^32, as ``(UPDATES - HITS) mod 2^32``. In
+release 1.1, 0x0028 holds no register and reads 0.
 
 ``flush_done`` is set when every bank has finished the walk of a flush, and
 stays set until a write with bit 2 set clears it. A set and a clearing write
