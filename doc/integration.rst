@@ -5,9 +5,13 @@ Judithel-DBG is placed as one hard macro, ``dbg_top``, per raster engine, in
 a strip between the coarse rasterizer to the north and the depth unit to the
 south. The macro contains eight placed copies of the hardened tile
 ``dbg_tile`` and ten SRAMs. Its ports and registers are given in the
-interface document. The figures below come from the build of release 1.1
-(run ``release-1.1-2``), which signed off both levels, and each names its run.
-Release 1.0's figures are in its own commit and run record.
+interface document. Release 1.2 is the tile of release 1.1 with the top of
+release 1.1 changed by an ECO that adds ``HITS``: its outline, pins, ports,
+tiles and every placed cell stay where release 1.1 has them, and 348 cells
+were added in free sites (run ``eco-hits-1``). Each figure below names its
+run. Figures of the outline, pins and port budgets are those of release 1.1
+(run ``release-1.1-2``), which the ECO kept. Release 1.0's figures are in its
+own commit and run record.
 
 Outline and pins
 ----------------
@@ -97,17 +101,17 @@ Power and drop
 --------------
 
 The sign-off power of the top on the bench's workload at SS (0.63 V, 100 C),
-at the 740.7 ps clock, is 150.6 mW (run ``release-1.1-2``). Of this, 136.4 mW
-is counted as macro power. The top's sign-off configuration gives a power
+at the 740.7 ps clock, is 150.4 mW (run ``release-1.2``; 150.6 mW in release
+1.1). Of this, 136.4 mW is counted as macro power. The top's sign-off configuration gives a power
 figure only for the two SRAM types, so each tile counts at the 9.835 mW of
 the tile's own sign-off run, which has the activity of the tile's bench
 (its random run), not the tile's share of the top's workload. Each SRAM counts
 at the power of its view (3.77 mW) plus the 2 mW that the top's limits add
 to each SRAM macro. The
 static drop at that power is 1.41% on ``VDD`` (8.91 mV, at ``u_tile3``) and
-1.44% on ``VSS`` (9.06 mV, at ``u_tile2``), against the top's 2% share of
-the specification's 3% (run ``release-1.1-2``). The tile's own drop is 0.20%
-on ``VDD`` and 0.21% on ``VSS``, within its 1% share (run ``release-1.1-2``).
+1.44% on ``VSS`` (9.05 mV, at ``u_tile2``), against the top's 2% share of
+the specification's 3% (run ``release-1.2``). The tile's own drop is 0.20%
+on ``VDD`` and 0.21% on ``VSS``, within its 1% share (run ``release-1.2``).
 The chip's grid and bumps add to these figures. The power, and the drop at
 the SRAMs, rest on the SRAMs' views and are estimates.
 
@@ -119,7 +123,7 @@ and the macro synchronizes every crossing itself. Each clock has its own tree
 inside the macro, from its pin. The chip must balance its registers that talk
 to the macro against the insertion delays below, which are the clock's early
 and late arrival, with the 5% derates, at the register that the port budgets
-are measured from, the one nearest the mean arrival (run ``release-1.1-2``).
+are measured from, the one nearest the mean arrival (run ``release-1.2``).
 
 .. list-table::
    :header-rows: 1
@@ -128,22 +132,26 @@ are measured from, the one nearest the mean arrival (run ``release-1.1-2``).
      - insertion delay at SS, early to late (ps)
      - insertion delay at FF, early to late (ps)
    * - ``clk``
-     - 459.5 to 536.9
-     - 291.4 to 337.8
+     - 463.4 to 533.1
+     - 292.0 to 337.3
    * - ``clk_reg``
      - 128.9 to 148.9
      - 76.8 to 87.8
 
 The skew over every register of both levels is 80.4 ps at SS and 54.6 ps at
-FF, against the specification's 120 ps: the spread over the 70,064 registers
+FF, against the specification's 120 ps: the spread over the 70,124 registers
 on ``clk``, from a tile's flop (443.2 ps at SS, 277.7 ps at FF) to a lane
 register of the center (523.6 ps and 332.4 ps). The sign-off command reads the
-port registers of the top within 25.8 ps of their mean at SS, against 37.0 ps
-(run ``release-1.1-2``). The tiles' registers are clocked earlier than the
-center's, so the mean over both levels lies about 14 ps before the top's own
-mean at FF; the table above and the port budgets use the top's, as the
-sign-off command does, and the macro meets hold at its inputs against either
-(flat timing of both levels, run ``release-1.1-2``).
+port registers of the top within 23.4 ps of their mean at SS, against 37.0 ps
+(run ``release-1.2``). The ECO's counter hangs its clock gate on a net one
+level above the leaves of nearby registers, and its 32 flops on one clock
+buffer of their own, so that they are clocked within that spread (531 to 542
+ps at SS in the layout's own timing, run ``eco-hits-1``). The tiles'
+registers are clocked earlier than the center's, so the mean over both levels
+lies about 14 ps before the top's own mean at FF; the table above and the
+port budgets use the top's, as the sign-off command does, and the macro meets
+hold at its inputs against either (flat timing of both levels, run
+``release-1.2``).
 
 Resets
 ------
@@ -197,12 +205,12 @@ registers.
 The hand-off constraints give the same budgets against the clock at the
 macro's pin. A -max delay has the late insertion delay at SS added (inputs)
 or taken off (outputs), and a -min delay the early one at FF, so a
-``rast_*`` input reads 866.9 ps max and 291.4 ps min, and a ``rast_*``
-output -206.9 ps max and -291.4 ps min (run ``release-1.1-2``). Setup at SS and
+``rast_*`` input reads 863.1 ps max and 292.0 ps min, and a ``rast_*``
+output -203.1 ps max and -292.0 ps min (run ``release-1.2``). Setup at SS and
 hold at FF then come out as in sign-off, which checks them at those corners.
 Hold read at SS and setup read at FF are off by the difference between the
-corners' insertion delays (168.1 ps early and 199.1 ps late on ``clk``,
-52.1 ps and 61.1 ps on ``clk_reg``, run ``release-1.1-2``), so a chip that
+corners' insertion delays (171.4 ps early and 195.8 ps late on ``clk``,
+52.1 ps and 61.1 ps on ``clk_reg``, run ``release-1.2``), so a chip that
 times the macro's ports there must shift the budgets by that difference.
 
 The register port is a four-phase handshake, so its timing is mostly the
@@ -222,8 +230,9 @@ run at 200 MHz from one source, ``scan_en`` is 1 and ``test_mode`` is held at
 capture, ``scan_en`` and ``test_mode`` are 0. There are 80 chains: tile ``t``
 chain ``c`` on ``scan_in[8 t + c]`` and ``scan_out[8 t + c]`` (0 to 63),
 then fifteen top chains on ``clk`` (64 to 78) and one on ``clk_reg`` (79).
-The longest chain holds 904 flops in a tile and 815 at the top (run
-``release-1.1-2``), against the specification's 1,500.
+The longest chain holds 904 flops in a tile and 848 at the top, where the
+ECO inserted its 60 flops into the chains of their neighbours (run
+``eco-hits-1``), against the specification's 1,500.
 Each link runs from a scan flop's inverting output to the next flop's scan
 input, so a chain of odd length returns its input inverted. ``make
 scan-sim`` shifts a pattern through every chain of the routed netlists and
@@ -234,7 +243,8 @@ Hand-off views
 
 ``make views`` writes the views of both levels into ``build/views`` (the
 make variable ``VIEWS``). Each view is written from the final layout of its
-level by the flow's scripts, so that a rebuild gives them again.
+level by the flow's scripts, so that a rebuild gives them again. The top's
+views are written from the ECO top of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +289,7 @@ insertion delay in their arcs, and have no arc at ``test_mode``, which the
 functional mode holds at 0, or at an input that no cell reads
 (``reg_addr[1:0]``, every ``reg_wdata`` bit above bit 2 and the reserved
 bits ``rast_setup_packet[511:368]``, 175 inputs in all, run
-``release-1.1-2``).
+``release-1.2``).
 
 ``make check-views`` reads the views back in the tools that take them, one
 line a check, and fails on any miss, missing file or message that it does

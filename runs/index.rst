@@ -283,3 +283,26 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 348 cells added, none moved
      - ``eco-hits-1.rst``
+   * - signoff-1.2
+     - all three
+     - fresh clone of ``91865d9``: tile, base top and ECO top to GDS, whole
+       sign-off of each with the record renewed
+     - +5.9 (tile), +10.6 (top and ECO top), sign-off; flat +3.1
+     - 0
+     - +7.0 (tile), +3.7 (top), +3.2 (ECO top), sign-off; flat +0.6
+     -
+     - 0
+     - 7,487.3 (tile), 12,504.3 (ECO top's own)
+     - ``signoff-1.2.rst``
+   * - release-1.2
+     - tile, ECO top
+     - ``274c78e`` in run ``signoff-1.2``'s build folder: SIGNOFF PASS with
+       the release bars at the tile and the ECO top, views from the ECO top
+       read back; release 1.2
+     - +5.9 (tile), +10.6 (ECO top), sign-off; flat +3.1
+     - 0
+     - +7.0 (tile), +3.2 (ECO top), sign-off; flat +0.6
+     -
+     - 0
+     - 7,487.3 (tile), 12,504.3 (ECO top's own)
+     - ``release-1.2.rst``
