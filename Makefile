@@ -30,23 +30,12 @@ TOP := build/dbg_top
 TILE_RTL := $(call design_files,dbg_tile)
 TOP_RTL := $(call design_files,dbg_top)
 
-# Release 1.2's top is an ECO on the routed top of release 1.1. Its RTL, model, bench and
-# specification are patches in eco/hits/, applied here to a copy under build/ before every run of
-# make, so that each target that reads them sees them; files whose content is unchanged keep their dates.
-HITS := build/dbg_top_hits
-HITS_SRC := build/hits_src
-HITS_APPLY := $(shell mkdir -p build && bash scripts/apply_patches.sh eco/hits $(HITS_SRC) > build/hits_apply.log 2>&1 && echo ok)
-$(if $(HITS_APPLY),,$(error the patches of eco/hits do not apply: $(shell cat build/hits_apply.log)))
-HITS_RTL := $(call design_files,dbg_top_hits)
-# the top that the release hands off and that the own checks read: the ECO top from release 1.2 on
-RELEASE_TOP := $(HITS)
-
 .PHONY: all synth floorplan place tile-synth tile-floorplan tile-place tile-abstract \
         tile-cts tile-route \
         tile-eco tile-final tile-gds top-cts top-route top-eco top-final top-gds \
         top-synth top-floorplan top-place check check-tile check-top early early-tile early-top \
-        design design-tile design-top design-hits equiv equiv-tile equiv-top equiv-hits \
-        early-hits check-final-hits signoff-hits model picture ci clean
+        design design-tile design-top equiv equiv-tile equiv-top \
+        model picture ci clean
 
 all: place
 
@@ -121,36 +110,6 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(FLOW_COMMON) flow/strip.tcl flow/dbg_
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/dbg_top/place.tcl
 	$(call layout,dbg_top,flow/dbg_top/place.tcl,3_place)
 
-# the patched top, synthesized as the base is; the ECO's sign-off compares its final netlist with this one
-.PHONY: hits-synth
-hits-synth: $(HITS)/1_synth.v
-$(HITS)/1_synth.v: $(HITS_RTL) constraints/dbg_top.func.sdc tools/synth.tcl $(TILE)/dbg_tile.lef
-	$(call synthesize_into,dbg_top,$(HITS_RTL),constraints/dbg_top.func.sdc,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib,dbg_tile,$(HITS))
-	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(HITS)/1_synth.log
-
-# the ECO on the base's routed and repaired top, before fill: the plan of new cells, their
-# placement, routing and repair, then fill and the views as for the base
-.PHONY: hits-eco hits-final hits-gds
-hits-eco: $(HITS)/5_eco.odb
-hits-final: $(HITS)/6_final.odb
-hits-gds: $(HITS)/6_final.gds
-
-$(HITS)/eco_plan.tcl: $(HITS)/1_synth.v $(TOP)/6_final.v scripts/eco_hits_plan.py
-	SYNTH=$(HITS)/1_synth.v BASE=$(TOP)/6_final.v LIBS="$(CELL_LIBS)" OUT=$@ $(PYTHON) scripts/eco_hits_plan.py
-
-$(HITS)/5_eco.odb: $(TOP)/5_eco.odb $(HITS)/eco_plan.tcl flow/dbg_top/eco_hits.tcl $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
-	$(call layout,dbg_top_hits,flow/dbg_top/eco_hits.tcl,5_eco,THREADS=$(ROUTE_THREADS) BASE_DIR=$(TOP))
-
-$(HITS)/6_final.odb: $(HITS)/5_eco.odb flow/dbg_top/final.tcl
-	$(call layout,dbg_top_hits,flow/dbg_top/final.tcl,6_final)
-
-$(HITS)/6_final.def $(HITS)/6_final.v $(HITS)/6_final.spef: $(HITS)/6_final.odb ;
-
-$(HITS)/6_final.gds: $(HITS)/6_final.def $(TILE)/6_final.gds $(TILE)/dbg_tile.lef scripts/def_to_gds.py
-	DEF=$< LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(TILE)/dbg_tile.lef" \
-	  GDS_IN="$(CELL_GDS) $(TILE)/6_final.gds" NO_LAYOUT="$(RAM_NAMES)" OUT=$@ TOP=dbg_top \
-	  $(KLAYOUT) -zz -r scripts/def_to_gds.py
-
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
@@ -181,28 +140,23 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(TILE)/dbg_tile.lef 
 VIEWS := build/views
 HANDOFF_SDC := $(foreach level,dbg_tile dbg_top,$(foreach mode,func shift,$(VIEWS)/$(level)/$(level).$(mode).sdc))
 
-views: $(TILE)/6_final.gds $(TILE)/dbg_tile.lef $(RELEASE_TOP)/6_final.gds $(RELEASE_TOP)/views/dbg_top.lef $(HANDOFF_SDC)
+views: $(TILE)/6_final.gds $(TILE)/dbg_tile.lef $(TOP)/6_final.gds $(TOP)/views/dbg_top.lef $(HANDOFF_SDC)
 	mkdir -p $(VIEWS)/dbg_tile $(VIEWS)/dbg_top
 	cp $(TILE)/6_final.gds $(VIEWS)/dbg_tile/dbg_tile.gds
 	cp $(TILE)/dbg_tile.lef $(TILE)/dbg_tile_SS.lib $(TILE)/dbg_tile_TT.lib $(TILE)/dbg_tile_FF.lib $(VIEWS)/dbg_tile/
 	cp $(TILE)/6_final.v $(VIEWS)/dbg_tile/dbg_tile.v
 	cp $(TILE)/6_final.spef $(VIEWS)/dbg_tile/dbg_tile.spef
-	cp $(RELEASE_TOP)/6_final.gds $(VIEWS)/dbg_top/dbg_top.gds
-	cp $(RELEASE_TOP)/views/dbg_top.lef $(RELEASE_TOP)/views/dbg_top_SS.lib $(RELEASE_TOP)/views/dbg_top_TT.lib \
-	  $(RELEASE_TOP)/views/dbg_top_FF.lib $(VIEWS)/dbg_top/
-	cp $(RELEASE_TOP)/6_final.v $(VIEWS)/dbg_top/dbg_top.v
-	cp $(RELEASE_TOP)/6_final.spef $(VIEWS)/dbg_top/dbg_top.spef
+	cp $(TOP)/6_final.gds $(VIEWS)/dbg_top/dbg_top.gds
+	cp $(TOP)/views/dbg_top.lef $(TOP)/views/dbg_top_SS.lib $(TOP)/views/dbg_top_TT.lib \
+	  $(TOP)/views/dbg_top_FF.lib $(VIEWS)/dbg_top/
+	cp $(TOP)/6_final.v $(VIEWS)/dbg_top/dbg_top.v
+	cp $(TOP)/6_final.spef $(VIEWS)/dbg_top/dbg_top.spef
 	ls -l $(VIEWS)/dbg_tile $(VIEWS)/dbg_top
 
 $(TOP)/views/dbg_top.lef: $(TOP)/6_final.odb flow/dbg_top/abstract.tcl $(TILE)/dbg_tile.lef
 	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_SS,CORNER=SS)
 	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_TT,CORNER=TT CELL_LIBS="$(CELL_LIBS_TT)")
 	$(call layout,dbg_top,flow/dbg_top/abstract.tcl,abstract_FF,CORNER=FF CELL_LIBS="$(CELL_LIBS_FF)")
-
-$(HITS)/views/dbg_top.lef: $(HITS)/6_final.odb flow/dbg_top/abstract.tcl $(TILE)/dbg_tile.lef
-	$(call layout,dbg_top_hits,flow/dbg_top/abstract.tcl,abstract_SS,CORNER=SS)
-	$(call layout,dbg_top_hits,flow/dbg_top/abstract.tcl,abstract_TT,CORNER=TT CELL_LIBS="$(CELL_LIBS_TT)")
-	$(call layout,dbg_top_hits,flow/dbg_top/abstract.tcl,abstract_FF,CORNER=FF CELL_LIBS="$(CELL_LIBS_FF)")
 
 # constraints of level $(1) in mode $(2) on the routed netlist of $(3), read at SS and then at FF,
 # where the file is written, with macro views $(4) at SS and $(5) at FF
@@ -220,15 +174,15 @@ endef
 $(VIEWS)/dbg_tile/dbg_tile.%.sdc: constraints/dbg_tile.%.sdc $(TILE)/6_final.v $(TILE)/6_final.spef scripts/write_handoff_sdc.tcl
 	$(call handoff_sdc,dbg_tile,$*,$(TILE),,)
 
-$(VIEWS)/dbg_top/dbg_top.%.sdc: constraints/dbg_top.%.sdc $(RELEASE_TOP)/6_final.v $(RELEASE_TOP)/6_final.spef $(TILE)/dbg_tile.lef scripts/write_handoff_sdc.tcl
-	$(call handoff_sdc,dbg_top,$*,$(RELEASE_TOP),$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib,$(SRAM_LIBS) $(TILE)/dbg_tile_FF.lib)
+$(VIEWS)/dbg_top/dbg_top.%.sdc: constraints/dbg_top.%.sdc $(TOP)/6_final.v $(TOP)/6_final.spef $(TILE)/dbg_tile.lef scripts/write_handoff_sdc.tcl
+	$(call handoff_sdc,dbg_top,$*,$(TOP),$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib,$(SRAM_LIBS) $(TILE)/dbg_tile_FF.lib)
 
 # the views read back in the tools that take them, one session a level and mode, each failing on a miss
 CHECK_VIEWS = VIEWS=$(VIEWS) CELL_LIBS="$(CELL_LIBS)" $(OPENROAD) -exit -no_init -threads 4 scripts/check_views.tcl
 check-views:
 	mkdir -p $(VIEWS)/work
 	status=0; for level in dbg_tile dbg_top; do \
-	  def=$$([ $$level = dbg_top ] && echo $(RELEASE_TOP) || echo build/$$level)/6_final.def; \
+	  def=build/$$level/6_final.def; \
 	  LEVEL=$$level DEF=$$def MODE=func $(CHECK_VIEWS) > $(VIEWS)/work/check_$$level.func.log 2>&1 || status=1; \
 	  LEVEL=$$level DEF=$$def MODE=shift CHECKS=sdc $(CHECK_VIEWS) > $(VIEWS)/work/check_$$level.shift.log 2>&1 || status=1; \
 	  grep -h -E "^(ok|FAIL|check-views)" $(VIEWS)/work/check_$$level.func.log $(VIEWS)/work/check_$$level.shift.log; \
@@ -302,12 +256,10 @@ check-top: $(TOP)/3_place.def $(TILE)/dbg_tile.lef
 
 # the routed levels: legal macros, joined supplies, every net routed, no router violation, and
 # setup and hold met, or listed in signoff/pending
-check-final: check-final-tile check-final-top check-final-hits
+check-final: check-final-tile check-final-top
 check-final-tile: $(TILE)/6_final.def
 	LEVEL=dbg_tile STAGE=6_final DRC_STAGE=5_eco DEF=$< $(OPENROAD) -exit -no_init scripts/check_layout.tcl
 check-final-top: $(TOP)/6_final.def $(TILE)/dbg_tile.lef
-	LEVEL=dbg_top STAGE=6_final DRC_STAGE=5_eco DEF=$< $(OPENROAD) -exit -no_init scripts/check_layout.tcl
-check-final-hits: $(HITS)/6_final.def $(TILE)/dbg_tile.lef
 	LEVEL=dbg_top STAGE=6_final DRC_STAGE=5_eco DEF=$< $(OPENROAD) -exit -no_init scripts/check_layout.tcl
 
 # the routed checks fed broken copies of the tile's final layout, each of which must fail
@@ -316,25 +268,21 @@ check-layout-test: $(TILE)/6_final.def
 	OPENROAD=$(OPENROAD) bash tests/check_layout/run.sh
 
 # constraints and taps of each routed level
-early: early-tile early-top early-hits
+early: early-tile early-top
 early-tile: $(TILE)/6_final.def
 	$(SIGNOFF) run signoff/dbg_tile.toml --early $< --out build/signoff/early_dbg_tile
 early-top: $(TOP)/6_final.def
 	$(SIGNOFF) run signoff/dbg_top.toml --early $< --out build/signoff/early_dbg_top
-early-hits: $(HITS)/6_final.def
-	$(SIGNOFF) run signoff/dbg_top_hits.toml --early $< --out build/signoff/early_dbg_top_hits
 
 # sources, benches, mutants and coverage (held from the RTL freeze on)
-design: design-tile design-top design-hits
+design: design-tile design-top
 design-tile:
 	$(SIGNOFF) run signoff/dbg_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/design_dbg_tile
 design-top:
-	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/design_dbg_top
-design-hits:
-	$(SIGNOFF) run signoff/dbg_top_hits.toml --only lock,design,bench,mutants,coverage,faults -j $(THREADS) --out build/signoff/design_dbg_top_hits
+	$(SIGNOFF) run signoff/dbg_top.toml --only lock,design,bench,mutants,coverage,faults -j $(THREADS) --out build/signoff/design_dbg_top
 
 # the routed netlist of each level against its RTL
-equiv: fold-test equiv-tile equiv-top equiv-hits
+equiv: fold-test equiv-tile equiv-top
 # the folding of clock-gate copies ahead of the proof, fed copies that must fold and copies that must not
 fold-test:
 	bash tests/fold_gate_copies/run.sh
@@ -342,20 +290,17 @@ equiv-tile: $(TILE)/6_final.v
 	NETLIST=$< $(call prove_equal,dbg_tile,$(TILE_RTL),,)
 equiv-top: $(TOP)/6_final.v
 	NETLIST=$< $(call prove_equal,dbg_top,$(TOP_RTL),dbg_tile,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib)
-equiv-hits: $(HITS)/6_final.v
-	NETLIST=$< $(call prove_equal,dbg_top,$(HITS_RTL),dbg_tile,$(SRAM_LIBS) $(TILE)/dbg_tile_SS.lib,$(HITS))
 
 # scan shift and reset from an unknown state, on the routed netlists in the simulator
 .PHONY: scan-sim xcheck fold-test
-NETLISTS := TILE_NETLIST=$(TILE)/6_final.v TOP_NETLIST=$(RELEASE_TOP)/6_final.v TOP_DIR=$(RELEASE_TOP) \
-  TOP_CHAIN_LOG=$(if $(filter $(HITS),$(RELEASE_TOP)),5_eco.log,3_place.log) \
-  TOP_CHAIN_NETLIST=$(if $(filter $(HITS),$(RELEASE_TOP)),6_final.v,3_place.v)
-scan-sim: $(TILE)/6_final.v $(RELEASE_TOP)/6_final.v
+NETLISTS := TILE_NETLIST=$(TILE)/6_final.v TOP_NETLIST=$(TOP)/6_final.v TOP_DIR=$(TOP) \
+  TOP_CHAIN_LOG=3_place.log TOP_CHAIN_NETLIST=3_place.v
+scan-sim: $(TILE)/6_final.v $(TOP)/6_final.v
 	$(NETLISTS) SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_tile
-	$(NETLISTS) WORK_DIR=$(RELEASE_TOP)/scan SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_top
-xcheck: $(TILE)/6_final.v $(RELEASE_TOP)/6_final.v
+	$(NETLISTS) WORK_DIR=$(TOP)/scan SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh scan dbg_top
+xcheck: $(TILE)/6_final.v $(TOP)/6_final.v
 	$(NETLISTS) SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh xcheck dbg_tile
-	$(NETLISTS) WORK_DIR=$(RELEASE_TOP)/xcheck SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh xcheck dbg_top
+	$(NETLISTS) WORK_DIR=$(TOP)/xcheck SIMULATOR=$(SIMULATOR) bash tools/netlist_sim.sh xcheck dbg_top
 
 # latency segments of isolated updates against the specification, on the RTL
 .PHONY: latency
@@ -372,16 +317,14 @@ model:
 
 # the routed tile and the floorplan of the routed top, drawn by KLayout
 .PHONY: picture
-picture: $(TILE)/6_final.def $(TOP)/6_final.def $(HITS)/6_final.def $(TILE)/dbg_tile.lef
+picture: $(TILE)/6_final.def $(TOP)/6_final.def $(TILE)/dbg_tile.lef
 	DEF=$(TILE)/6_final.def PNG=runs/pictures/dbg_tile_route.png WIDTH=300 $(KLAYOUT) -zz -r scripts/layout_picture.py
 	DEF=$(TOP)/6_final.def TILE_DEF=$(TILE)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef PNG=runs/pictures/dbg_top_route.png \
 	  $(KLAYOUT) -zz -r scripts/floorplan_picture.py
-	DEF=$(HITS)/6_final.def START_DEF=$(TOP)/5_eco.def TILE_DEF=$(TILE)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef \
-	  PNG=runs/pictures/dbg_top_hits_route.png $(KLAYOUT) -zz -r scripts/floorplan_picture.py
 
 # layout of both levels to GDS
 .PHONY: layout check-final check-final-tile check-final-top signoff
-layout: $(TILE)/6_final.gds $(TOP)/6_final.gds $(HITS)/6_final.gds
+layout: $(TILE)/6_final.gds $(TOP)/6_final.gds
 
 # the layout first, since its chain of stages is the longest; the design checks and each level's routed
 # checks run beside it once their inputs exist
@@ -392,25 +335,20 @@ ci: layout design latency rate check check-final early equiv
 # most, since a flat timing session takes 11 GB beside the top's sign-off (three jobs ran out of 48 GB).
 .PHONY: signoff-tile signoff-top release
 SIGNOFF_FLAGS ?= --record
-signoff: signoff-tile signoff-top signoff-hits own-checks equiv scan-sim xcheck latency rate
+signoff: signoff-tile signoff-top own-checks equiv scan-sim xcheck latency rate
 signoff-tile: $(TILE)/6_final.gds
 	$(SIGNOFF) run signoff/dbg_tile.toml $(SIGNOFF_FLAGS) -j $(THREADS)
 signoff-top: $(TOP)/6_final.gds signoff-tile
 	$(SIGNOFF) run signoff/dbg_top.toml $(SIGNOFF_FLAGS) -j $(THREADS)
-# one whole sign-off at a time: the ECO top's after the base's where both run
-HITS_AFTER ?= signoff-top
-signoff-hits: $(HITS)/6_final.gds signoff-tile $(HITS_AFTER)
-	$(SIGNOFF) run signoff/dbg_top_hits.toml $(SIGNOFF_FLAGS) -j $(THREADS)
 
 # a release: the same, with the release bars in each level's sign-off run instead of recording, so that
 # its figures are held to the record of the last make signoff, then the hand-off views built from that
 # build and read back. Every part runs; any failure fails the target.
-# Release 1.2 is the tile of release 1.1 with the ECO top, so the release bars apply to those two.
 .PHONY: release-signoff
-release-signoff: signoff-tile signoff-hits own-checks equiv scan-sim xcheck latency rate
+release-signoff: signoff-tile signoff-top own-checks equiv scan-sim xcheck latency rate
 release:
 	status=0; \
-	$(MAKE) -k release-signoff SIGNOFF_FLAGS=--release HITS_AFTER= || status=1; \
+	$(MAKE) -k release-signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k check-views || status=1; \
 	$(MAKE) views-test || status=1; \
@@ -421,9 +359,9 @@ own-checks: layout
 # the project's own checks across both levels on the final views, outside CI
 STA ?= sta
 OWN := build/own_checks
-FLAT_TOP_NETLIST ?= $(RELEASE_TOP)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
 FLAT_TILE_NETLIST ?= $(TILE)/6_final.v
-FLAT_TOP_SPEF ?= $(RELEASE_TOP)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
 FLAT_TILE_SPEF ?= $(TILE)/6_final.spef
 FLAT_CLOCKS ?= propagated
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
@@ -454,17 +392,16 @@ skew-%: layout
 # DEF, which the top's view extracts afresh in OpenROAD
 bank-loop: bank-loop-flat bank-loop-top
 BANK_LOOP_GREP = grep -E "^(ok|FAIL|PEND|note|parasitics:|design:|banks:)|^bank loop [a-z]+( u_bank[0-9]+)?:|^outside the loop [a-z]+: worst"
-# The ECO top's loop may fall at most 3 ps below release 1.1's: +19.1 ps in the top's view and
-# +18.3 ps flat (run release-1.1-2).
-LOOP_FLOOR_TOP ?= $(if $(filter $(HITS),$(RELEASE_TOP)),16.1)
-LOOP_FLOOR_FLAT ?= $(if $(filter $(HITS),$(RELEASE_TOP)),15.3)
+# a floor under the loop's slack in ps, for a change that must keep a layout's loop; none when empty
+LOOP_FLOOR_TOP ?=
+LOOP_FLOOR_FLAT ?=
 bank-loop-flat: layout
 	mkdir -p $(OWN)
 	$(FLAT_ENV) LOOP_FLOOR_PS=$(LOOP_FLOOR_FLAT) VIEW=flat $(STA) -no_init -exit -threads 4 scripts/bank_loop.tcl \
 	  > $(OWN)/bank_loop_flat.log 2>&1; status=$$?; $(BANK_LOOP_GREP) $(OWN)/bank_loop_flat.log; exit $$status
 bank-loop-top: layout
 	mkdir -p $(OWN)
-	SRAM_LIBS="$(SRAM_LIBS)" TOP_DEF=$(RELEASE_TOP)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef TILE_LIB=$(TILE)/dbg_tile_SS.lib \
+	SRAM_LIBS="$(SRAM_LIBS)" TOP_DEF=$(TOP)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef TILE_LIB=$(TILE)/dbg_tile_SS.lib \
 	  SPEF_OUT=$(OWN)/bank_loop_top.spef LOOP_FLOOR_PS=$(LOOP_FLOOR_TOP) VIEW=top $(OPENROAD) -no_init -exit -threads 4 scripts/bank_loop.tcl \
 	  > $(OWN)/bank_loop_top.log 2>&1; status=$$?; $(BANK_LOOP_GREP) $(OWN)/bank_loop_top.log; exit $$status
 
@@ -476,7 +413,7 @@ tile-utilization: layout
 
 # each check fed an input that must fail
 own-checks-test:
-	$(FLAT_ENV) TILE_DEF=$(TILE)/6_final.def TOP_DEF=$(RELEASE_TOP)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef \
+	$(FLAT_ENV) TILE_DEF=$(TILE)/6_final.def TOP_DEF=$(TOP)/6_final.def TILE_LEF=$(TILE)/dbg_tile.lef \
 	  TILE_LIB=$(TILE)/dbg_tile_SS.lib STA=$(STA) OPENROAD=$(OPENROAD) bash tests/own_checks/run.sh \
 	  vt_mix utilization unlinked parasitics unannotated slack skew skew_limit skew_reference bank_loop bank_loop_parasitics \
 	  bank_loop_floor

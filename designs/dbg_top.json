@@ -83,7 +83,8 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_writes",
-      "+test=directed"
+      "+test=directed",
+      "+test=hits"
     ]
   },
   "macros": [

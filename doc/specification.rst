@@ -646,6 +646,44 @@ flush reported done at the start of its walk, and a replaced entry written
 under the write pointer while the update ahead pushes its victim), and each
 counterexample of the first five is a directed bench case.
 
+Hit counter
+-----------
+
+The register map holds a hit counter beside ``UPDATES``, which the interface
+document gives in full with the rules for reading the two together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0028
+     - ``HITS``
+     - RO
+     - 0
+     - bank updates that merged into a valid entry of the same tag, 32 bits,
+       wrapping
+
+An update hits when the entry that the merge stage takes is valid and has
+the update's tag, whether it was read from the SRAM or forwarded from the
+update ahead. The update then merges into it. Every other update misses: it
+writes a new entry into an invalid one, or evicts the old entry. Entries of a
+flush, invalidate or initialization walk are not updates and never hit.
+
+Each bank registers the merge stage's hit decision (``hit``) into the write
+stage as ``write_hit``, beside ``write_kind`` on the write stage's gated
+clock, and registers ``ev_hit`` (``write_valid & write_hit``) beside
+``ev_update``. The register file registers the eight hit events
+(``hit_event``), sums them into a 4-bit ``hit_count`` and adds that to a
+32-bit counter (``g_counter[6]``) behind a clock gate of its own. These
+stages match those of ``UPDATES`` one for one, so both counters step in the
+same cycle for the same update. The read mux returns the counter at word 10
+(0x0028). The counter adds 60 flops, two in each bank and 44 in the register
+file, and one clock gate.
+
 Latency
 -------
 

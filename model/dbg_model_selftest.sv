@@ -203,9 +203,10 @@ module dbg_model_selftest;
 
     check(model.counter(16'h0010) == 3 && model.counter(16'h0014) == 8 && model.counter(16'h0018) == 1 &&
           model.counter(16'h001C) == 4 && model.counter(16'h0020) == 5 && model.counter(16'h0024) == 3 &&
-          model.counter(16'h0013) == 3 && model.counter(16'h0028) == 0,
-          $sformatf("counters %0d %0d %0d %0d %0d %0d", model.triangles, model.records, model.partial_pixels,
-                    model.full_pixels, model.updates_applied, model.evictions_made));
+          model.counter(16'h0013) == 3 && model.counter(16'h0028) == 1 && model.counter(16'h002C) == 0 &&
+          model.misses == 4,
+          $sformatf("counters %0d %0d %0d %0d %0d %0d %0d %0d", model.triangles, model.records, model.partial_pixels,
+                    model.full_pixels, model.updates_applied, model.evictions_made, model.hits, model.misses));
   endtask
 
   // random triangles against exact evaluation

@@ -98,6 +98,10 @@ package dbg_top_model_pkg;
     logic [31:0] full_pixels;
     logic [31:0] updates_applied;
     logic [31:0] evictions_made;
+    logic [31:0] hits;
+
+    // updates that did not merge, counted apart from the hits
+    logic [31:0] misses;
 
     int unsigned closed_triangles;
     int unsigned flushes;
@@ -127,6 +131,8 @@ package dbg_top_model_pkg;
       full_pixels = '0;
       updates_applied = '0;
       evictions_made = '0;
+      hits = '0;
+      misses = '0;
       closed_triangles = 0;
       flushes = 0;
       invalidates = 0;
@@ -222,10 +228,14 @@ package dbg_top_model_pkg;
       dbg_range_t range;
       range.zmin = bounds.zmin;
       range.zmax = bounds.zmax;
-      if (entry_valid(entry) && entry_tag(entry) == tag)
+      if (entry_valid(entry) && entry_tag(entry) == tag) begin
         range = merge_range(range, entry_range(entry));
-      else if (entry_valid(entry))
-        evict(bank, index);
+        hits++;
+      end else begin
+        if (entry_valid(entry))
+          evict(bank, index);
+        misses++;
+      end
       entries[bank][index] = make_entry(tag, range);
       updates_applied++;
     endfunction
@@ -358,6 +368,7 @@ package dbg_top_model_pkg;
         16'h001C: return full_pixels;
         16'h0020: return updates_applied;
         16'h0024: return evictions_made;
+        16'h0028: return hits;
         default: return '0;
       endcase
     endfunction

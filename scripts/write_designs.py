@@ -1,4 +1,4 @@
-"""Write designs/dbg_tile.json, designs/dbg_top.json and designs/dbg_top_hits.json from the RTL folders."""
+"""Write designs/dbg_tile.json and designs/dbg_top.json from the RTL folders."""
 import glob
 import json
 
@@ -62,6 +62,7 @@ top = {
             "+test=resets",
             "+test=reset_writes",
             "+test=directed",
+            "+test=hits",
         ],
     },
     "macros": ["fakeram7_64x256", "fakeram_256x64", "dbg_tile"],
@@ -69,24 +70,7 @@ top = {
     **common,
 }
 
-# release 1.2's top: the ECO's patches applied to a copy of the sources under build/ (the
-# Makefile's apply step), so that the checks read the patched RTL, model, bench and specification
-HITS_SRC = "build/hits_src/"
-
-
-def patched(path):
-    return HITS_SRC + path
-
-
-top_hits = json.loads(json.dumps(top))
-top_hits["files"] = [patched(f) if f.startswith("rtl/") else f for f in top["files"]]
-top_hits["bench"]["files"] = [patched(f) for f in top["bench"]["files"]]
-top_hits["spec"] = patched(top["spec"])
-top_hits["model"] = patched(top["model"])
-# the directed cases of the hit counter
-top_hits["bench"]["plusargs"].append("+test=hits")
-
-for name, design in (("dbg_tile", tile), ("dbg_top", top), ("dbg_top_hits", top_hits)):
+for name, design in (("dbg_tile", tile), ("dbg_top", top)):
     with open(f"designs/{name}.json", "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -26,7 +26,8 @@ module dbg_bank
   output logic                  flush_done,
   output logic                  invalidate_done,
   output logic                  idle,
-  output logic                  ev_update
+  output logic                  ev_update,
+  output logic                  ev_hit
 );
 
   localparam int QUEUE_DEPTH = 2;
@@ -88,6 +89,7 @@ module dbg_bank
   logic [TAG_BITS-1:0]   write_tag;
   logic [UNORM_BITS-1:0] write_zmin;
   logic [UNORM_BITS-1:0] write_zmax;
+  logic                  write_hit;
 
   // eviction space
   logic [2:0]            reserved;
@@ -268,6 +270,9 @@ module dbg_bank
     write_tag <= merge_tag;
     write_zmin <= merged_zmin;
     write_zmax <= merged_zmax;
+    // the hit decision beside the write kind: 1 only for an update that merged into a valid
+    // entry of the same tag, from the read or forwarded
+    write_hit <= hit;
   end
 
   // eviction queue
@@ -356,6 +361,7 @@ module dbg_bank
       flush_done <= 1'b0;
       invalidate_done <= 1'b0;
       ev_update <= 1'b0;
+      ev_hit <= 1'b0;
     end else begin
       if (last_write & (write_kind == OP_INIT)) begin
         init_done <= 1'b1;
@@ -363,6 +369,7 @@ module dbg_bank
       flush_done <= last_write & (write_kind == CMD_FLUSH);
       invalidate_done <= last_write & (write_kind == CMD_INVALIDATE);
       ev_update <= write_valid & (write_kind == CMD_UPDATE);
+      ev_hit <= write_valid & write_hit;
     end
   end
 

@@ -18,13 +18,14 @@ module dbg_regfile
   input  logic [3:0]       ev_partial,
   input  logic [3:0]       ev_full,
   input  logic [BANKS-1:0] ev_update,
+  input  logic [BANKS-1:0] ev_hit,
   input  logic             ev_eviction,
   output logic             enable,
   output logic             invalidate_start
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4442_4731;
-  localparam int COUNTERS = 6;
+  localparam int COUNTERS = 7;
 
   localparam logic [13:0] WORD_ID = 14'd0;
   localparam logic [13:0] WORD_CONTROL = 14'd1;
@@ -35,6 +36,7 @@ module dbg_regfile
   localparam logic [13:0] WORD_FULL = 14'd7;
   localparam logic [13:0] WORD_UPDATES = 14'd8;
   localparam logic [13:0] WORD_EVICTIONS = 14'd9;
+  localparam logic [13:0] WORD_HITS = 14'd10;
 
   logic             initialized;
   logic             idle_status;
@@ -49,6 +51,9 @@ module dbg_regfile
   logic             eviction_event;
   logic [3:0]       update_sum;
   logic [3:0]       update_count;
+  logic [BANKS-1:0] hit_event;
+  logic [3:0]       hit_sum;
+  logic [3:0]       hit_count;
   logic [3:0]       step [COUNTERS];
   logic [31:0]      count [COUNTERS];
   logic [13:0]      word;
@@ -71,6 +76,8 @@ module dbg_regfile
       update_event <= '0;
       eviction_event <= 1'b0;
       update_count <= '0;
+      hit_event <= '0;
+      hit_count <= '0;
     end else begin
       initialized <= init_done;
       idle_status <= idle;
@@ -83,6 +90,8 @@ module dbg_regfile
       update_event <= ev_update;
       eviction_event <= ev_eviction;
       update_count <= update_sum;
+      hit_event <= ev_hit;
+      hit_count <= hit_sum;
     end
   end
 
@@ -94,6 +103,14 @@ module dbg_regfile
     end
   end
 
+  // banks whose update hit in one cycle, a stage for stage copy of the update count
+  always_comb begin
+    hit_sum = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      hit_sum = hit_sum + 4'(hit_event[bank]);
+    end
+  end
+
   // counters
   assign step[0] = 4'(triangle_event);
   assign step[1] = 4'(record_event);
@@ -101,6 +118,7 @@ module dbg_regfile
   assign step[3] = full_event;
   assign step[4] = update_count;
   assign step[5] = 4'(eviction_event);
+  assign step[6] = hit_count;
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        counter_clock;
@@ -156,6 +174,7 @@ module dbg_regfile
       WORD_FULL: read_word = count[3];
       WORD_UPDATES: read_word = count[4];
       WORD_EVICTIONS: read_word = count[5];
+      WORD_HITS: read_word = count[6];
       default: read_word = '0;
     endcase
   end

@@ -1148,6 +1148,7 @@ module dbg_top
   logic [BANKS-1:0]                       bank_invalidate_done;
   logic [BANKS-1:0]                       bank_idle;
   logic [BANKS-1:0]                       ev_update;
+  logic [BANKS-1:0]                       ev_hit;
 
   dbg_bank #(
     .BANK (0)
@@ -1172,7 +1173,8 @@ module dbg_top
     .flush_done      (bank_flush_done[0]),
     .invalidate_done (bank_invalidate_done[0]),
     .idle            (bank_idle[0]),
-    .ev_update       (ev_update[0])
+    .ev_update       (ev_update[0]),
+    .ev_hit          (ev_hit[0])
   );
 
   dbg_bank #(
@@ -1198,7 +1200,8 @@ module dbg_top
     .flush_done      (bank_flush_done[1]),
     .invalidate_done (bank_invalidate_done[1]),
     .idle            (bank_idle[1]),
-    .ev_update       (ev_update[1])
+    .ev_update       (ev_update[1]),
+    .ev_hit          (ev_hit[1])
   );
 
   dbg_bank #(
@@ -1224,7 +1227,8 @@ module dbg_top
     .flush_done      (bank_flush_done[2]),
     .invalidate_done (bank_invalidate_done[2]),
     .idle            (bank_idle[2]),
-    .ev_update       (ev_update[2])
+    .ev_update       (ev_update[2]),
+    .ev_hit          (ev_hit[2])
   );
 
   dbg_bank #(
@@ -1250,7 +1254,8 @@ module dbg_top
     .flush_done      (bank_flush_done[3]),
     .invalidate_done (bank_invalidate_done[3]),
     .idle            (bank_idle[3]),
-    .ev_update       (ev_update[3])
+    .ev_update       (ev_update[3]),
+    .ev_hit          (ev_hit[3])
   );
 
   dbg_bank #(
@@ -1276,7 +1281,8 @@ module dbg_top
     .flush_done      (bank_flush_done[4]),
     .invalidate_done (bank_invalidate_done[4]),
     .idle            (bank_idle[4]),
-    .ev_update       (ev_update[4])
+    .ev_update       (ev_update[4]),
+    .ev_hit          (ev_hit[4])
   );
 
   dbg_bank #(
@@ -1302,7 +1308,8 @@ module dbg_top
     .flush_done      (bank_flush_done[5]),
     .invalidate_done (bank_invalidate_done[5]),
     .idle            (bank_idle[5]),
-    .ev_update       (ev_update[5])
+    .ev_update       (ev_update[5]),
+    .ev_hit          (ev_hit[5])
   );
 
   dbg_bank #(
@@ -1328,7 +1335,8 @@ module dbg_top
     .flush_done      (bank_flush_done[6]),
     .invalidate_done (bank_invalidate_done[6]),
     .idle            (bank_idle[6]),
-    .ev_update       (ev_update[6])
+    .ev_update       (ev_update[6]),
+    .ev_hit          (ev_hit[6])
   );
 
   dbg_bank #(
@@ -1354,7 +1362,8 @@ module dbg_top
     .flush_done      (bank_flush_done[7]),
     .invalidate_done (bank_invalidate_done[7]),
     .idle            (bank_idle[7]),
-    .ev_update       (ev_update[7])
+    .ev_update       (ev_update[7]),
+    .ev_hit          (ev_hit[7])
   );
 
   assign init_done = &bank_init_done;
@@ -1440,6 +1449,7 @@ module dbg_top
     .ev_partial       (ev_partial),
     .ev_full          (ev_full),
     .ev_update        (ev_update),
+    .ev_hit           (ev_hit),
     .ev_eviction      (depth_valid & depth_ready),
     .enable           (enable),
     .invalidate_start (invalidate_start)
