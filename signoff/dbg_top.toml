@@ -105,7 +105,15 @@ what = "unread_input"
 names = ["rast_setup_packet[368]", "rast_setup_packet[369]", "rast_setup_packet[370]", "rast_setup_packet[371]", "rast_setup_packet[372]", "rast_setup_packet[373]", "rast_setup_packet[374]", "rast_setup_packet[375]", "rast_setup_packet[376]", "rast_setup_packet[377]", "rast_setup_packet[378]", "rast_setup_packet[379]", "rast_setup_packet[380]", "rast_setup_packet[381]", "rast_setup_packet[382]", "rast_setup_packet[383]", "rast_setup_packet[384]", "rast_setup_packet[385]", "rast_setup_packet[386]", "rast_setup_packet[387]", "rast_setup_packet[388]", "rast_setup_packet[389]", "rast_setup_packet[390]", "rast_setup_packet[391]", "rast_setup_packet[392]", "rast_setup_packet[393]", "rast_setup_packet[394]", "rast_setup_packet[395]", "rast_setup_packet[396]", "rast_setup_packet[397]", "rast_setup_packet[398]", "rast_setup_packet[399]", "rast_setup_packet[400]", "rast_setup_packet[401]", "rast_setup_packet[402]", "rast_setup_packet[403]", "rast_setup_packet[404]", "rast_setup_packet[405]", "rast_setup_packet[406]", "rast_setup_packet[407]", "rast_setup_packet[408]", "rast_setup_packet[409]", "rast_setup_packet[410]", "rast_setup_packet[411]", "rast_setup_packet[412]", "rast_setup_packet[413]", "rast_setup_packet[414]", "rast_setup_packet[415]", "rast_setup_packet[416]", "rast_setup_packet[417]", "rast_setup_packet[418]", "rast_setup_packet[419]", "rast_setup_packet[420]", "rast_setup_packet[421]", "rast_setup_packet[422]", "rast_setup_packet[423]", "rast_setup_packet[424]", "rast_setup_packet[425]", "rast_setup_packet[426]", "rast_setup_packet[427]", "rast_setup_packet[428]", "rast_setup_packet[429]", "rast_setup_packet[430]", "rast_setup_packet[431]", "rast_setup_packet[432]", "rast_setup_packet[433]", "rast_setup_packet[434]", "rast_setup_packet[435]", "rast_setup_packet[436]", "rast_setup_packet[437]", "rast_setup_packet[438]", "rast_setup_packet[439]", "rast_setup_packet[440]", "rast_setup_packet[441]", "rast_setup_packet[442]", "rast_setup_packet[443]", "rast_setup_packet[444]", "rast_setup_packet[445]", "rast_setup_packet[446]", "rast_setup_packet[447]", "rast_setup_packet[448]", "rast_setup_packet[449]", "rast_setup_packet[450]", "rast_setup_packet[451]", "rast_setup_packet[452]", "rast_setup_packet[453]", "rast_setup_packet[454]", "rast_setup_packet[455]", "rast_setup_packet[456]", "rast_setup_packet[457]", "rast_setup_packet[458]", "rast_setup_packet[459]", "rast_setup_packet[460]", "rast_setup_packet[461]", "rast_setup_packet[462]", "rast_setup_packet[463]", "rast_setup_packet[464]", "rast_setup_packet[465]", "rast_setup_packet[466]", "rast_setup_packet[467]", "rast_setup_packet[468]", "rast_setup_packet[469]", "rast_setup_packet[470]", "rast_setup_packet[471]", "rast_setup_packet[472]", "rast_setup_packet[473]", "rast_setup_packet[474]", "rast_setup_packet[475]", "rast_setup_packet[476]", "rast_setup_packet[477]", "rast_setup_packet[478]", "rast_setup_packet[479]", "rast_setup_packet[480]", "rast_setup_packet[481]", "rast_setup_packet[482]", "rast_setup_packet[483]", "rast_setup_packet[484]", "rast_setup_packet[485]", "rast_setup_packet[486]", "rast_setup_packet[487]", "rast_setup_packet[488]", "rast_setup_packet[489]", "rast_setup_packet[490]", "rast_setup_packet[491]", "rast_setup_packet[492]", "rast_setup_packet[493]", "rast_setup_packet[494]", "rast_setup_packet[495]", "rast_setup_packet[496]", "rast_setup_packet[497]", "rast_setup_packet[498]", "rast_setup_packet[499]", "rast_setup_packet[500]", "rast_setup_packet[501]", "rast_setup_packet[502]", "rast_setup_packet[503]", "rast_setup_packet[504]", "rast_setup_packet[505]", "rast_setup_packet[506]", "rast_setup_packet[507]", "rast_setup_packet[508]", "rast_setup_packet[509]", "rast_setup_packet[510]", "rast_setup_packet[511]"]
 reason = "bits 511:368 of the setup packet are reserved and ignored by the design (Specification, Setup packet), so the setup skid keeps bits 367:0 only"
 
-# a planted bug that the top's bench must catch
+# planted bugs that the top's bench must catch
 [[fault]]
 patch = "tests/faults/top_hit_decision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_beside_invalidate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_before_flush_done.patch"
 fails = "bench"

@@ -144,6 +144,8 @@ module dbg_cov_queue
     end
   end
 
-  assign busy = head_valid | (invalidate_busy & ~invalidate_issued);
+  // an invalidate keeps the dispatcher busy until its walk's done pulse has cleared
+  // invalidate_busy, so that the top's idle never reads 1 beside invalidate_busy
+  assign busy = head_valid | invalidate_busy;
 
 endmodule

@@ -1409,7 +1409,10 @@ module dbg_top
   logic [31:0] read_data;
   logic        idle;
 
-  assign idle = ~dispatch_busy & (&lane_free) & (&bank_idle) & ~(|ev_valid) & ~depth_valid;
+  // a flush's done pulses count as held work until the register file has them, so that idle
+  // never reads 1 before STATUS.flush_done is set
+  assign idle = ~dispatch_busy & (&lane_free) & (&bank_idle) & ~(|ev_valid) & ~depth_valid &
+                ~(|bank_flush_done) & ~flush_done;
 
   dbg_reg_front u_reg_front (
     .clk               (clk),
