@@ -52,11 +52,13 @@ set die_height [um [$die dy]]
 
 # settings of each level
 if {$level eq "dbg_tile"} {
-  set max_signal_layer 4
+  set max_pin_layer 4
+  set max_signal_layer 5
   set max_supply_layer 5
   set utilization_range {0.55 0.70}
   set scan_ports {0 8}
 } else {
+  set max_pin_layer 7
   set max_signal_layer 7
   set max_supply_layer 9
   set utilization_range {0.0 0.75}
@@ -147,7 +149,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign $box layer x0 y0 x1 y1
-  if {[layer_number $layer] > $max_signal_layer} {
+  if {[layer_number $layer] > $max_pin_layer} {
     fail pins "pin $name is on [$layer getName]"
     incr misplaced
   }
@@ -519,8 +521,60 @@ foreach {topic field when} $timing_checks {
   }
 }
 
-# routing: every signal net with two pins or more is wired, the router left no violation, and
-# every cell's supply pins are joined
+# highest layer of a net's wires and vias, each shape counted
+set decoder [odb::dbWireDecoder]
+set opcodes {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+  dict set opcodes [set odb::dbWireDecoder_$name] $name
+}
+
+proc highest_layer {net} {
+  global decoder opcodes shapes
+  set top 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $decoder begin $wire
+    while {[set opcode [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+      switch $opcode {
+        PATH {
+          # the first point of a new path starts it and is no segment
+          incr shapes -1
+          set top [expr {max($top, [[$decoder getLayer] getRoutingLevel])}]
+        }
+        JUNCTION - SHORT - VWIRE {
+          set top [expr {max($top, [[$decoder getLayer] getRoutingLevel])}]
+        }
+        POINT - POINT_EXT - RECT {
+          incr shapes
+        }
+        VIA {
+          incr shapes
+          set top [expr {max($top, [[[$decoder getVia] getTopLayer] getRoutingLevel])}]
+        }
+        TECH_VIA {
+          incr shapes
+          set top [expr {max($top, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      incr shapes
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+
+# routing: every signal net with two pins or more is wired, the router left no violation,
+# every cell's supply pins are joined, and no signal or clock shape lies above the level's layers
 if {$stage ne "3_place"} {
   lappend checked_topics routing supply_pins
   set unrouted 0
@@ -572,6 +626,33 @@ if {$stage ne "3_place"} {
     fail supply_pins "$open_supply supply pins are not joined to a supply net"
   } else {
     pass "every supply pin is joined"
+  }
+
+  # signal and clock wires, vias and patches on the level's layers
+  lappend checked_topics routing_layers
+  set walked 0
+  set shapes 0
+  set raised {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && ![llength [$net getSWires]]} continue
+    incr walked
+    set top [highest_layer $net]
+    if {$top > $max_signal_layer} {
+      dict set raised [$net getName] [[[ord::get_db_tech] findRoutingLayer $top] getName]
+    }
+  }
+  if {[dict size $raised]} {
+    set listed 0
+    dict for {name layer} $raised {
+      if {[incr listed] <= 5} {
+        puts "     above M$max_signal_layer: $name on $layer"
+      }
+    }
+    lassign $raised name layer
+    fail routing_layers "net $name is routed on $layer above M$max_signal_layer, with [dict size $raised] net(s) above it in all"
+  } else {
+    pass "$walked signal and clock nets walked, $shapes wires, vias and patches at or below M$max_signal_layer"
   }
 }
 

@@ -54,4 +54,11 @@ cp build/dbg_tile/6_final.def $work/drc/6_final.def
 printf 'violation type: Short\n\tsrcs: net1 net2\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2\n' > $work/drc/reports/5_eco.drc.rpt
 run_case drc "router violations"
 
+# one signal wire moved onto M6, and one signal via raised to reach M6
+for kind in wire via; do
+  mkdir -p $work/raised_$kind
+  net=$(python3 tests/check_layout/raise_route.py build/dbg_tile/6_final.def $work/raised_$kind/6_final.def $kind 5)
+  run_case raised_$kind "net $net is routed on M6 above M5"
+done
+
 exit $missed
