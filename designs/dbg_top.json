@@ -84,7 +84,8 @@
       "+test=resets",
       "+test=reset_writes",
       "+test=directed",
-      "+test=hits"
+      "+test=hits",
+      "+test=status"
     ]
   },
   "macros": [

@@ -349,13 +349,16 @@ package dbg_top_model_pkg;
     endfunction
 
     // STATUS rules that hold in every read: reserved bits read 0, and idle reads 0 until initialized
-    // reads 1, because the initialization walk is held work
+    // reads 1 and while invalidate_busy reads 1, because the initialization and invalidate walks are
+    // held work
     function bit status_legal(logic [31:0] status, output string message);
       message = "";
       if (status[31:4] != '0)
         message = $sformatf("STATUS 0x%08h has reserved bits set", status);
       else if (status[0] && !status[1])
         message = $sformatf("STATUS 0x%08h reads idle before initialized", status);
+      else if (status[0] && status[3])
+        message = $sformatf("STATUS 0x%08h reads idle beside invalidate_busy", status);
       return message == "";
     endfunction
 

@@ -63,6 +63,7 @@ top = {
             "+test=reset_writes",
             "+test=directed",
             "+test=hits",
+            "+test=status",
         ],
     },
     "macros": ["fakeram7_64x256", "fakeram_256x64", "dbg_tile"],

@@ -20,6 +20,17 @@ module dbg_top_tb;
   localparam int SWEEP_FIRST = 38;
   localparam int SWEEP_LAST = 62;
   localparam real REG_PERIOD_NS = 10.0;
+
+  // Each STATUS sweep raises its read a fixed number of clk_reg cycles into the trial and moves the
+  // walk's end by one clk cycle per trial. The counts are even because two clk_reg periods are
+  // 27.0015 clk periods, which keeps the read on the same clk cycle of every trial. The ranges put
+  // the crossing near their middle.
+  localparam int INVALIDATE_READ_WAIT = 24;
+  localparam int INVALIDATE_FIRST = 72;
+  localparam int INVALIDATE_LAST = 90;
+  localparam int FLUSH_READ_WAIT = 40;
+  localparam int FLUSH_FIRST = 42;
+  localparam int FLUSH_LAST = 60;
   localparam int INIT_CYCLES = BANK_ENTRIES;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -384,6 +395,8 @@ module dbg_top_tb;
   int partial_accepted = 0;
   int full_accepted = 0;
   int evictions_seen = 0;
+  int flushes_accepted = 0;
+  int flushes_cleared = 0;
   int last_cov_cycle = 0;
   int last_depth_cycle = 0;
   int evictions_base = 0;
@@ -552,6 +565,8 @@ module dbg_top_tb;
       holding_cov = 0;
       records_accepted++;
       last_cov_cycle = cycle;
+      if (cov_now.flush)
+        flushes_accepted++;
       if (!cov_now.flush) begin
         partial_accepted += count_bits(cov_now.partial);
         full_accepted += count_bits(cov_now.full & ~cov_now.partial);
@@ -643,12 +658,14 @@ module dbg_top_tb;
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] result);
     int waited = 0;
+    int flushes_before;
     @(negedge clk_reg);
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
     request_cycle = cycle;
+    flushes_before = flushes_accepted;
     do begin
       @(negedge clk_reg);
       waited++;
@@ -657,10 +674,18 @@ module dbg_top_tb;
       fail($sformatf("no reg_ack for the access to 0x%04h", address));
     ack_cycle = cycle;
     result = reg_rdata;
-    if (!write && address[15:2] == ADDR_STATUS[15:2]) begin
+
+    // A write returns STATUS from before it, so its value is checked too. Once a flush is accepted,
+    // idle can read 1 only after the walk has set flush_done. A flush accepted after the request, or
+    // before a write that cleared flush_done, is left out, because its walk may end on either side.
+    if (address[15:2] == ADDR_STATUS[15:2]) begin
       string message;
       if (!model.status_legal(result, message))
         fail(message);
+      if (flushes_before > flushes_cleared && result[0] === 1'b1 && result[2] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h reads idle after a flush that has not set flush_done", result));
+      if (write && data[2])
+        flushes_cleared = flushes_accepted;
     end
     reg_req = 1'b0;
     waited = 0;
@@ -776,6 +801,7 @@ module dbg_top_tb;
     depth_held = 0;
     model.reset();
     dropped_records = 0;
+    flushes_cleared = flushes_accepted;
     shadow_clear();
   endfunction
 
@@ -1835,6 +1861,126 @@ module dbg_top_tb;
     check_counters("hits");
   endtask
 
+  // STATUS read across the end of a walk
+
+  // Eight updates alternate two tags on one index of bank 0 while the depth port stalls. The bank's
+  // eviction slots fill and the updates behind them hold its command queue, so that a walk can start
+  // only once the port is released.
+  task automatic stall_bank();
+    int xs[$];
+    int ys[$];
+    ready_mode = 3;
+    for (int n = 0; n < 8; n++) begin
+      xs.push_back(44 + 64 * (n % 2));
+      ys.push_back(26);
+    end
+    pixel_run(xs, ys);
+    traffic_on = 1;
+    while (stream.pending() != 0 || holding_setup || holding_cov)
+      wait_cycles(1);
+    wait_cycles(100);
+    traffic_on = 0;
+  endtask
+
+  // The invalidate waits for the stalled bank, and the port is released one clk cycle later in each
+  // trial. Reads before the walk's end return 0xA and later ones 0x3.
+  task automatic invalidate_status_sweep();
+    int busy_reads = 0;
+    int done_reads = 0;
+    int last_done = -1;
+    for (int delay = INVALIDATE_FIRST; delay <= INVALIDATE_LAST; delay++) begin
+      logic [31:0] status;
+      realtime start;
+      stall_bank();
+      @(negedge clk_reg);
+      start = $realtime;
+      fork
+        write_invalidate();
+        begin
+          @(posedge reg_req);
+          wait_cycles(delay);
+          ready_mode = 0;
+        end
+      join
+      while ($realtime < start + (real'(INVALIDATE_READ_WAIT) - 0.5) * REG_PERIOD_NS)
+        @(negedge clk_reg);
+      reg_read(ADDR_STATUS, status);
+      $display("invalidate STATUS sweep: release %0d, STATUS 0x%08h", delay, status);
+      if (status === 32'ha) begin
+        busy_reads++;
+      end else if (status === 32'h3) begin
+        done_reads++;
+        last_done = delay;
+        if (busy_reads != 0)
+          fail($sformatf("invalidate STATUS sweep: with the port released %0d cycles after the write, the walk ends before the read, where it did not with an earlier release",
+                         delay));
+      end else begin
+        fail($sformatf("invalidate STATUS sweep: with the port released %0d cycles after the write, STATUS reads 0x%08h, expected 0x0000000a or 0x00000003",
+                       delay, status));
+      end
+      wait_status(32'h8, 32'h0, 20, "invalidate walk ends in the sweep");
+      traffic_on = 1;
+      drain(2000, "evictions of the stalled bank");
+    end
+    $display("invalidate STATUS sweep: %0d reads after the walk's end (releases up to %0d cycles), %0d before it",
+             done_reads, last_done, busy_reads);
+    if (busy_reads == 0 || done_reads == 0)
+      fail("the invalidate STATUS sweep does not cross the end of the walk");
+  endtask
+
+  // A flush of the empty cache is sent one clk cycle later in each trial, after flush_done has been
+  // cleared. Reads before the walk's end return 0x2 and later ones 0x7.
+  task automatic flush_status_sweep();
+    int busy_reads = 0;
+    int done_reads = 0;
+    int last_done = -1;
+    for (int delay = FLUSH_FIRST; delay <= FLUSH_LAST; delay++) begin
+      logic [31:0] status;
+      realtime start;
+      reg_write(ADDR_STATUS, 32'h4);
+      model.write_register(ADDR_STATUS, 32'h4);
+      @(negedge clk_reg);
+      start = $realtime;
+      fork
+        begin
+          wait_cycles(delay);
+          stream.add_flush();
+        end
+        begin
+          while ($realtime < start + (real'(FLUSH_READ_WAIT) - 0.5) * REG_PERIOD_NS)
+            @(negedge clk_reg);
+          reg_read(ADDR_STATUS, status);
+        end
+      join
+      $display("flush STATUS sweep: flush at %0d, STATUS 0x%08h", delay, status);
+      if (status === 32'h2) begin
+        busy_reads++;
+      end else if (status === 32'h7) begin
+        done_reads++;
+        last_done = delay;
+        if (busy_reads != 0)
+          fail($sformatf("flush STATUS sweep: the flush sent %0d cycles into the trial ends before the read, where an earlier one did not",
+                         delay));
+      end else begin
+        fail($sformatf("flush STATUS sweep: with the flush sent %0d cycles into the trial, STATUS reads 0x%08h, expected 0x00000002 or 0x00000007",
+                       delay, status));
+      end
+      drain(2000, "flush in the STATUS sweep");
+      wait_status(32'h5, 32'h5, 20, "idle and flush_done after a flush in the sweep");
+    end
+    $display("flush STATUS sweep: %0d reads after the walk's end (flushes up to %0d cycles), %0d before it",
+             done_reads, last_done, busy_reads);
+    if (busy_reads == 0 || done_reads == 0)
+      fail("the flush STATUS sweep does not cross the end of the walk");
+  endtask
+
+  task automatic run_status();
+    invalidate_status_sweep();
+    flush_status_sweep();
+    final_flush("status");
+    check_counters("status");
+  endtask
+
   // clocks, reset and run selection
 
   initial begin : watchdog
@@ -1883,6 +2029,7 @@ module dbg_top_tb;
       "reset_writes": run_reset_writes();
       "directed": run_directed();
       "hits": run_hits();
+      "status": run_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
