@@ -20,7 +20,7 @@ for file in "$cells"/asap7sc7p5t_*_RVT_*.v; do
 done
 models=("$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v" "$work"/models/*.v)
 
-# a scratch copy of either netlist can stand in for the placed one, and the ECO top for the base
+# a scratch copy of either netlist, or another build of the top, can stand in for the placed one
 # (TOP_DIR and WORK_DIR then name its folders)
 # The kit's 64x256 model is an empty box, so that memory reads as unknown, as after power-up.
 tile_netlist=${TILE_NETLIST:-build/dbg_tile/3_place.v}
