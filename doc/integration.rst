@@ -119,7 +119,9 @@ Clocks
 ------
 
 ``clk`` runs at 740.7 ps and ``clk_reg`` at 10 ns. The two are asynchronous,
-and the macro synchronizes every crossing itself. Each clock has its own tree
+and the macro synchronizes every crossing itself. ``clk_reg`` can stop
+between register accesses, once ``reg_ack`` has fallen, and the core goes on
+working. Each clock has its own tree
 inside the macro, from its pin. The chip must balance its registers that talk
 to the macro against the insertion delays below, which are the clock's early
 and late arrival, with the 5% derates, at the register that the port budgets
@@ -162,6 +164,8 @@ reset is held. Each reset must stay low for at least 4 ``clk_reg`` cycles and
 16 ``clk`` cycles. Either reset can be asserted alone or both together.
 After ``rst_n`` rises, the banks invalidate their 256 entries, and the
 setup and coverage ports take nothing until ``STATUS.initialized`` reads 1.
+Both readies rise on the 264th ``clk`` edge after ``rst_n`` rises, or the
+265th when the reset synchronizer resolves late (run ``doc-figures-1``).
 The register port answers during that time. What a reset of one domain alone
 does to an access in flight is given in the interface document.
 

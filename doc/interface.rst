@@ -171,8 +171,13 @@ The port is a four-phase request and acknowledge. The host sets ``reg_we``,
 ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four
 until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high.
 The host then drops ``reg_req``, and the next access starts after ``reg_ack``
-has fallen. The port accepts accesses whenever both domains are out of
-reset, during initialization too. Addresses are byte addresses of 32-bit
+has fallen. The front end raises its request level on the ``clk_reg`` edge
+after the one that samples ``reg_req``, and the core performs the access on
+the third ``clk`` edge after that, or the fourth when the synchronizer
+resolves late. ``reg_ack`` rises on the third ``clk_reg`` edge after the
+performing edge, or the fourth (run ``doc-figures-1``). The port accepts
+accesses whenever both domains are out of reset, during initialization too.
+Addresses are byte addresses of 32-bit
 registers; the two low bits are ignored. An address that holds no register
 reads 0 and ignores writes, and is acknowledged like any other. A write also
 returns data on ``reg_rdata``: the register's value from before the write, as
@@ -254,7 +259,11 @@ a read in the same cycle would give it.
    * - ``CONTROL``
      - 1
      - ``invalidate``
-     - writing 1 starts an invalidate, reads 0
+     - writing 1 starts an invalidate, reads 0. A write of 1 while an
+       invalidate runs joins it. A read performed on the ``clk`` edge on
+       which the invalidate ends, or on the next, still returns
+       ``invalidate_busy`` = 1, and a write of 1 performed on either edge
+       starts a new invalidate (run ``doc-figures-1``)
    * - ``STATUS``
      - 0
      - ``idle``
@@ -273,10 +282,15 @@ a read in the same cycle would give it.
      - an invalidate is in progress
 
 Counters are 32 bits and wrap. ``idle`` is 1 when no record, pixel, lane,
-update, eviction or bank walk is held anywhere in the design. ``initialized``
+update, eviction or bank walk is held anywhere in the design. A setup packet
+counts only while it passes the setup skid, so ``idle`` can read 1 while setup
+packets wait in the setup store for their coverage. ``initialized``
 is 0 from reset until every bank has invalidated its entries. The
 initialization walk counts as held work, so ``idle`` reads 0 whenever
-``initialized`` reads 0, and both read 1 from the same cycle on.
+``initialized`` reads 0, and both read 1 from the same cycle on. In the same
+way ``idle`` reads 0 whenever ``invalidate_busy`` reads 1, and after a flush
+it reads 1 only once ``flush_done`` has been set, so that every ``STATUS``
+read agrees with ``idle``.
 
 Every update counts in ``UPDATES``, and an update that merged into a valid
 entry with the same tag counts in ``HITS`` as well, whether the entry was read
@@ -314,12 +328,18 @@ Where requests meet
      - every record accepted before intake stopped is applied, then
        invalidated without an eviction
    * - evictions from different banks
-     - their order on the depth port is free
+     - their order on the depth port is free. The port takes the heads of the
+       banks' eviction queues round robin, so once an eviction is at the head
+       of its bank's queue, at most nine transfers of other banks come before
+       its own (run ``doc-figures-1``)
    * - evictions of one screen tile
      - leave in the order they were made
    * - a register write to ``CONTROL`` and traffic
      - takes effect at the next record boundary of the coverage queue, and a
-       record already accepted is processed
+       record already accepted is processed. After a write of ``enable`` = 0,
+       both readies fall on the ``clk`` edge after the one that performs it,
+       so each port can take one more transfer in the cycle between the two
+       (run ``doc-figures-1``)
    * - a register read of a counter and the event it counts
      - the order is free, and a read returns the count before or after that
        event

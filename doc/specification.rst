@@ -454,7 +454,9 @@ not arrived. An invalidated entry is written as zero.
 
 Initialization. After reset every bank invalidates its 256 entries. The
 coverage and setup ports accept nothing until then, and
-``STATUS.initialized`` reads 0 until then.
+``STATUS.initialized`` reads 0 until then. Both readies rise on the 264th
+``clk`` edge after ``rst_n`` rises, or the 265th when the reset synchronizer
+resolves late (run ``doc-figures-1``).
 
 Flush, invalidate and initialization also clear the forwarding state of every
 bank.
@@ -475,8 +477,12 @@ is a triangle's last record it still closes the triangle.
 A record that is neither a flush nor its triangle's last record and has both
 masks empty is dropped when it is taken. Every other pixel record waits for
 its triangle's packet to be stored. Setup intake stays open during an
-invalidate, so that a record accepted ahead of its packet cannot block the
-walk. ``CONTROL.enable`` = 0 stops both ports.
+invalidate while ``CONTROL.enable`` is 1, so that a record accepted ahead of
+its packet cannot block the walk. ``CONTROL.enable`` = 0 stops both ports,
+during an invalidate too, so an invalidate behind a record whose packet has
+not arrived ends only after ``enable`` is set again. With such a record
+waiting, a driver that clears ``enable``, writes ``invalidate`` and waits for
+``invalidate_busy`` = 0 before it sets ``enable`` again waits for ever.
 
 A mask bit ``k`` is pixel ``(px, py) = (k mod 8, k div 8)``. A pixel whose
 full and partial bits are both set is a partial pixel.
@@ -805,6 +811,10 @@ partial pixels per 1,000 cycles. At N = 2 that is 8 every 6 cycles, 1,333 per
 would be 2,000 and at N = 4 2,667. The dealer (8 pixels a cycle), the
 broadcast (one triangle every 2 cycles) and the banks (one update every 2
 cycles each) exceed that rate on triangles of eight or more partial pixels.
+The four packet-store entries hold about 286 triangles per 1,000 cycles, so
+from N = 4 on, where the tiles could take more, triangles of eight partial
+pixels give about 2,290 partial pixels per 1,000 cycles (2,285 at N = 4, 5
+and 6 on single-record triangles, run ``doc-figures-1``).
 The record queue, the packet-store entries and the lanes are sized in the
 Size budget section.
 

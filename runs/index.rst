@@ -306,3 +306,15 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 7,487.3 (tile), 12,504.3 (ECO top's own)
      - ``release-1.2.rst``
+   * - doc-figures-1
+     - dbg_top
+     - RTL simulation of ``4603803``: reset to ready, register port edges,
+       ``CONTROL`` writes, depth-port waits, packet-store rate at N = 2 to 6;
+       no synthesis or layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``doc-figures-1.rst``
