@@ -92,24 +92,33 @@ final flush, and watches the register port's four-phase protocol.
        broadcast rate (more than 3.5 cycles a group fails); a lane-order
        sweep in which every lane is the slow one at spacings 1 to 7; each
        tile in turn held back behind the others while entries are reused
+   * - ``hits``
+     - the hit counter's directed cases, listed below
+   * - ``status``
+     - a ``STATUS`` read swept across the end of an invalidate, with a
+       stalled depth port released one ``clk`` cycle later in each of 19
+       trials, and across the end of a flush moved one cycle a trial in 19
+       more; every read must be one of the two words legal before and after
+       the end, in that order, and both must be seen
 
-Release 1.2 bench
-^^^^^^^^^^^^^^^^^
+Register checks
+^^^^^^^^^^^^^^^
 
-Release 1.2's ECO top is checked by the top bench with the ECO's patch
-applied, as make applies it under ``build/hits_src``, against the model with
-its patch. The patch adds checks and removes none. The read of 0x0028 among
-the unmapped addresses moves to 0x0030, since 0x0028 is now ``HITS``.
+Every ``STATUS`` access, reads and writes alike (a write returns the value
+from before it), is held to three rules: reserved bits read 0, ``idle``
+never reads 1 beside ``initialized`` = 0 or ``invalidate_busy`` = 1, and once
+a flush has been accepted before the access's request and after the last
+write that cleared ``flush_done``, ``idle`` reads 1 only with ``flush_done``
+set. A flush accepted during a clearing write's handshake is left out of the
+last rule.
 
-* After every run the bench waits for ``idle``, checks ``HITS`` against the
-  model's hits and (``UPDATES`` - ``HITS``) mod 2^32 against the model's
-  misses.
-* The reads under traffic take ``HITS`` too, each between its earlier read
-  and the model's count.
-* The ``registers`` run checks its reset value, and that writes of 0 and of
-  all ones leave it unchanged.
-* A ``hits`` run gives directed cases, each checked for its exact steps of
-  ``UPDATES``, ``HITS`` and evictions:
+After every run the bench waits for ``idle`` and checks ``HITS`` against the
+model's hits and (``UPDATES`` - ``HITS``) mod 2^32 against the model's
+misses. The reads under traffic take ``HITS`` too, each between its earlier
+read and the model's count. The ``registers`` run checks its reset value,
+and that writes of 0 and of all ones leave it unchanged. The ``hits`` run's
+directed cases are each checked for their exact steps of ``UPDATES``,
+``HITS`` and evictions:
 
 .. list-table::
    :header-rows: 1
@@ -135,18 +144,16 @@ the unmapped addresses moves to 0x0030, since 0x0028 is now ``HITS``.
    * - updates just after an invalidate
      - 2, 1, 0
 
-The ECO's sign-off plants one fault of its own, ``hits_decision``, which takes
-the registered hit from the SRAM read alone and drops the forwarded hit. The
-bench alone must fail on it, and does, in its ``directed`` and ``hits`` runs
-(run ``eco-hits-1``). On the patched RTL the sign-off command's mutants give
-27 of 30 caught (one more proved equivalent) and 17 of 20 in control logic,
-the same survivors as release 1.1, and coverage is 100% of lines and 99.0%
-of branches. The bench cannot see forwarding directly. A probe of bank 0's
-signals, outside the repository, showed three forwarded hits, three
-forwarded misses and three forwarded hits right after a miss in the
-``hits`` run, but a change of the bank's timing could move those cases off
-the forward path while their counts still pass. Counter wrap at 2^32 is not
-exercised, as for the other counters.
+The top's sign-off plants three faults, each of which the bench alone must
+catch: ``top_hit_decision`` takes the registered hit from the SRAM read
+alone and drops the forwarded hit, ``idle_beside_invalidate`` lets the
+dispatcher drop its busy term once the invalidate is pushed, and
+``idle_before_flush_done`` leaves a flush's done pulses out of ``idle``. On
+the last two the ``status`` run fails with ``STATUS`` = 0x0000000B at three
+releases of its invalidate sweep and 0x00000003 at two flushes of its flush
+sweep. The bench cannot see forwarding directly, so a change of the bank's
+timing could move the ``hits`` cases off the forward path while their counts
+still pass. Counter wrap at 2^32 is not exercised, as for the other counters.
 
 Project benches
 ---------------
@@ -356,8 +363,11 @@ Known gaps
 
 These are not checked by any bench yet:
 
-* The ``flush_done`` sweep and the write-over-reset sweeps run at one phase
-  relation of ``clk`` and ``clk_reg``, that of the bench's clocks.
+* The ``flush_done`` sweep, the ``status`` sweeps and the write-over-reset
+  sweeps run at one phase relation of ``clk`` and ``clk_reg``, that of the
+  bench's clocks, and move the walk's end against a fixed read instead of
+  placing reads at random phases.
+* The ``status`` run's flush sweep flushes an empty cache only.
 * The reuse bench cannot see a packet-store read up to three cycles after
   the packet-read stage. The top's broadcast into a released entry is
   written at the end of the third cycle after the last read, so such a read
