@@ -318,3 +318,25 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      -
      -
      - ``doc-figures-1.rst``
+   * - top-route-3
+     - dbg_top
+     - the top laid out again from its sources, with the hit counter and the
+       repair of ``idle``, to GDS; layout and own checks
+     - +2.9 (flow's final); flat +2.8
+     - 0
+     - +4.0 (flow's final); flat +4.0
+     -
+     - 0
+     - 12,795.8 (top's own)
+     - ``top-route-3.rst``
+   * - signoff-1.3
+     - both
+     - fresh clone of ``e528081``: both levels to GDS, whole sign-off of each
+       with the record renewed
+     - +5.9 (tile), +14.6 (top), sign-off; flat +2.8
+     - 0
+     - +7.0 (tile), +3.6 (top), sign-off; flat +4.0
+     -
+     - 0
+     - 7,487.3 (tile), 12,795.8 (top's own)
+     - ``signoff-1.3.rst``

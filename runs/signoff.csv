@@ -18,19 +18,19 @@ dbg_top,bench_edge_cycles_per_record,13
 dbg_top,bench_edge_cycles_per_record_horizontal,13
 dbg_top,bench_partial_pixels_per_kcycle,1330
 dbg_top,bench_result_to_write_cycles,8
-dbg_top,cell_area_um2,12454.8
+dbg_top,cell_area_um2,12795.8
 dbg_top,core_area_um2,140908
 dbg_top,die_area_um2,148368
 dbg_top,excepted_endpoints,426
 dbg_top,exceptions,15
-dbg_top,hold_slack_ns,0.003685
+dbg_top,hold_slack_ns,0.003581
 dbg_top,max_delays_ns,5.7407
 dbg_top,period_ns,0.7407
-dbg_top,power_mw,150.563
-dbg_top,setup_slack_ns,0.010593
-dbg_top,synth_cells,45133
-dbg_top,timed_endpoints,69289
-dbg_top,wire_length_um,1.24674e+06
+dbg_top,power_mw,150.96
+dbg_top,setup_slack_ns,0.01458
+dbg_top,synth_cells,45261
+dbg_top,timed_endpoints,69592
+dbg_top,wire_length_um,1.20466e+06
 dbg_top_hits,bench_edge_cycles_per_record,13
 dbg_top_hits,bench_edge_cycles_per_record_horizontal,13
 dbg_top_hits,bench_partial_pixels_per_kcycle,1330
