@@ -298,8 +298,8 @@ top of release 1.1 (specification, Hit counter).
        mod 2^32 when both are read while idle. Under traffic each lies
        between its earlier read and the model's count, and no order is given
        (interface, Registers).
-     - top bench with the ECO's patch: the idle check after every test and
-       the bounded reads under traffic
+     - top bench: the idle check after every test and the bounded reads under
+       traffic
    * - ER-2
      - An ICGx1 hung on a leaf net and driving 32 SDFHx1 clock pins gives
        about 110 ps of delay and a slew near the 320 ps limit, so the new
@@ -311,7 +311,8 @@ top of release 1.1 (specification, Hit counter).
        counter, the layout keeps the one that clocks the new flops nearest
        the ``UPDATES`` counter's flops.
      - own checks ``clock-skew`` and ``flat-timing`` (hold at FF) on the ECO
-       top
+       top at commit ``274c78e``; the top laid out from its sources since
+       builds the counter's tree with the rest
    * - ER-3
      - Repair upsizes a BUFx2 to a BUFx4 in a packed row after the ECO adds
        loads, the legalizer moves it or a neighbour, and the frozen placement
@@ -321,7 +322,8 @@ top of release 1.1 (specification, Hit counter).
        repair only sizes new cells and adds buffers in free sites. The
        layout stage fails if a start cell moved, was removed, or took a
        master of another footprint.
-     - the frozen check and the ``cells_moved`` goal of the ECO's sign-off
+     - the frozen check and the ``cells_moved`` goal of the ECO's sign-off, at
+       commit ``274c78e``
    * - ER-4
      - A configuration was read as needing a locked limits file of its own
        name.
@@ -329,7 +331,7 @@ top of release 1.1 (specification, Hit counter).
      - None needed: the ECO's configuration includes the top's locked limits
        file unchanged, which the lock check accepts and which fails it once
        that file changes.
-     - lock check of the ECO's sign-off
+     - lock check of the ECO's sign-off, at commit ``274c78e``
    * - ER-5
      - With only the synthesized netlist changed, the ECO's configuration
        would still name release 1.1's RTL, bench and model. Its RTL check
@@ -340,3 +342,5 @@ top of release 1.1 (specification, Hit counter).
        specification, which make copies under ``build/`` before every run,
        CI's included.
      - the ECO's sign-off fault ``hits_decision``, caught by the bench alone
+       at commit ``274c78e``; the top's sign-off plants the same fault in
+       ``rtl/`` as ``top_hit_decision``

@@ -5,13 +5,10 @@ Judithel-DBG is placed as one hard macro, ``dbg_top``, per raster engine, in
 a strip between the coarse rasterizer to the north and the depth unit to the
 south. The macro contains eight placed copies of the hardened tile
 ``dbg_tile`` and ten SRAMs. Its ports and registers are given in the
-interface document. Release 1.2 is the tile of release 1.1 with the top of
-release 1.1 changed by an ECO that adds ``HITS``: its outline, pins, ports,
-tiles and every placed cell stay where release 1.1 has them, and 348 cells
-were added in free sites (run ``eco-hits-1``). Each figure below names its
-run. Figures of the outline, pins and port budgets are those of release 1.1
-(run ``release-1.1-2``), which the ECO kept. Release 1.0's figures are in its
-own commit and run record.
+interface document. Release 1.3 is the tile of release 1.1 with a top laid
+out again from its sources (run ``top-route-3``), on the floorplan, pins
+and port budgets of release 1.1. Each figure below names its run. Earlier
+releases' figures are in their own commits and run records.
 
 Outline and pins
 ----------------
@@ -20,7 +17,7 @@ The macro is 861.30 x 172.26 um, long edges north and south, with its
 origin at the south-west corner. Signal pins are on M5 on the north and south
 edges and on M4 on the west edge. Positions are the pin centers along the
 edge, in um from the west end of the north and south edges and from the south
-end of the west edge (run ``release-1.1-2``). ``clk`` and ``rst_n`` are fixed
+end of the west edge (run ``top-route-3``). ``clk`` and ``rst_n`` are fixed
 by the floorplan. The pin placer puts the others inside the regions of their
 groups (``rast_*`` in the middle third of the north edge, ``depth_*`` in
 that of the south edge, the register port on the west edge, the scan pins on
@@ -37,11 +34,11 @@ inside those regions.
    * - ``rast_cov_*``
      - north
      - M5
-     - 323.7 to 379.0
+     - 338.9 to 381.1
    * - ``rast_setup_valid``, ``rast_setup_ready``
      - north
      - M5
-     - 384.2, 384.4
+     - 383.7, 384.0
    * - ``rast_setup_packet``
      - north
      - M5
@@ -53,7 +50,7 @@ inside those regions.
    * - ``depth_*``
      - south
      - M5
-     - 402.6 to 508.2
+     - 403.3 to 506.7
    * - ``scan_in``, ``scan_out``
      - south
      - M5
@@ -62,18 +59,16 @@ inside those regions.
      - south
      - M5
      - 586.0, 125.1
-   * - ``reg_req``, ``reg_ack``, ``clk_reg``, ``rst_reg_n``,
-       ``reg_addr[12:2]``, ``reg_addr[15:14]``, ``reg_wdata[9:3]``,
-       ``reg_wdata[31:26]``, ``reg_rdata`` but bits 31, 30, 28 and 2 to 0
+   * - ``reg_req``, ``reg_ack``, ``reg_we``, ``clk_reg``, ``rst_reg_n``,
+       ``reg_addr[15:2]``, ``reg_wdata[9:0]``, ``reg_wdata[31:26]``,
+       ``reg_rdata``
      - west
      - M4
-     - 0.8 to 9.0
-   * - ``reg_we``, ``reg_addr[13]``, ``reg_addr[1:0]``, ``reg_wdata[2:0]``,
-       ``reg_wdata[25:10]``, ``reg_rdata[31:30]``, ``reg_rdata[28]``,
-       ``reg_rdata[2:0]``
+     - 0.8 to 15.4
+   * - ``reg_addr[1:0]``, ``reg_wdata[25:10]``
      - west
      - M4
-     - 166.0 to 171.5
+     - 167.9 to 171.5
 
 The middle third of the north and south edges runs from 287.1 to 574.2 um.
 Inside the macro, signals route on M1 to M7 and the supply mesh takes M8 and
@@ -88,7 +83,7 @@ has 57 vertical M9 straps, 1.6 um wide at a 15 um pitch, from 4.31 to
 167.95 um, and 11 horizontal M8 straps, 1.6 um wide at a 15 um pitch, across
 the width of the macro. The ``VDD`` straps are centered at x = 8.654 + 15 k um
 on M9 and y = 12.92 + 15 k um on M8, and the ``VSS`` straps 2.6 um west and
-south of them (run ``release-1.1-2``). Below the mesh, M7 straps every
+south of them (run ``top-route-3``). Below the mesh, M7 straps every
 10.8 um and M6 straps every 5.4 um reach the M5 straps of the tiles and of
 the center and the M4 pins of the SRAMs.
 
@@ -101,17 +96,17 @@ Power and drop
 --------------
 
 The sign-off power of the top on the bench's workload at SS (0.63 V, 100 C),
-at the 740.7 ps clock, is 150.4 mW (run ``release-1.2``; 150.6 mW in release
-1.1). Of this, 136.4 mW is counted as macro power. The top's sign-off configuration gives a power
+at the 740.7 ps clock, is 151.0 mW (run ``signoff-1.3``). Of this, 136.4 mW
+is counted as macro power. The top's sign-off configuration gives a power
 figure only for the two SRAM types, so each tile counts at the 9.835 mW of
 the tile's own sign-off run, which has the activity of the tile's bench
 (its random run), not the tile's share of the top's workload. Each SRAM counts
 at the power of its view (3.77 mW) plus the 2 mW that the top's limits add
 to each SRAM macro. The
 static drop at that power is 1.41% on ``VDD`` (8.91 mV, at ``u_tile3``) and
-1.44% on ``VSS`` (9.05 mV, at ``u_tile2``), against the top's 2% share of
-the specification's 3% (run ``release-1.2``). The tile's own drop is 0.20%
-on ``VDD`` and 0.21% on ``VSS``, within its 1% share (run ``release-1.2``).
+1.44% on ``VSS`` (9.06 mV, at ``u_tile2``), against the top's 2% share of
+the specification's 3% (run ``signoff-1.3``). The tile's own drop is 0.20%
+on ``VDD`` and 0.21% on ``VSS``, within its 1% share (run ``signoff-1.3``).
 The chip's grid and bumps add to these figures. The power, and the drop at
 the SRAMs, rest on the SRAMs' views and are estimates.
 
@@ -125,7 +120,7 @@ working. Each clock has its own tree
 inside the macro, from its pin. The chip must balance its registers that talk
 to the macro against the insertion delays below, which are the clock's early
 and late arrival, with the 5% derates, at the register that the port budgets
-are measured from, the one nearest the mean arrival (run ``release-1.2``).
+are measured from, the one nearest the mean arrival (run ``top-route-3``).
 
 .. list-table::
    :header-rows: 1
@@ -134,26 +129,22 @@ are measured from, the one nearest the mean arrival (run ``release-1.2``).
      - insertion delay at SS, early to late (ps)
      - insertion delay at FF, early to late (ps)
    * - ``clk``
-     - 463.4 to 533.1
-     - 292.0 to 337.3
+     - 420.6 to 490.8
+     - 263.4 to 305.4
    * - ``clk_reg``
-     - 128.9 to 148.9
-     - 76.8 to 87.8
+     - 158.8 to 182.4
+     - 93.8 to 109.5
 
-The skew over every register of both levels is 80.4 ps at SS and 54.6 ps at
+The skew over every register of both levels is 56.7 ps at SS and 36.2 ps at
 FF, against the specification's 120 ps: the spread over the 70,124 registers
-on ``clk``, from a tile's flop (443.2 ps at SS, 277.7 ps at FF) to a lane
-register of the center (523.6 ps and 332.4 ps). The sign-off command reads the
-port registers of the top within 23.4 ps of their mean at SS, against 37.0 ps
-(run ``release-1.2``). The ECO's counter hangs its clock gate on a net one
-level above the leaves of nearby registers, and its 32 flops on one clock
-buffer of their own, so that they are clocked within that spread (531 to 542
-ps at SS in the layout's own timing, run ``eco-hits-1``). The tiles'
-registers are clocked earlier than the center's, so the mean over both levels
-lies about 14 ps before the top's own mean at FF; the table above and the
-port budgets use the top's, as the sign-off command does, and the macro meets
-hold at its inputs against either (flat timing of both levels, run
-``release-1.2``).
+and SRAM clock pins on ``clk``, from a tile's flop (425.4 ps at SS, 265.9 ps
+at FF) to bank 5's SRAM (482.0 ps and 302.2 ps). The sign-off command reads
+the port registers of the top within 15.5 ps of their mean at SS,
+against 37.0 ps (run ``signoff-1.3``). The tiles' registers are clocked
+slightly earlier than the center's, so the mean over both levels lies about
+5 ps before the top's own mean at FF; the table above and the port budgets
+use the top's, as the sign-off command does, and the macro meets hold at its
+inputs against either (flat timing of both levels, run ``top-route-3``).
 
 Resets
 ------
@@ -209,12 +200,12 @@ registers.
 The hand-off constraints give the same budgets against the clock at the
 macro's pin. A -max delay has the late insertion delay at SS added (inputs)
 or taken off (outputs), and a -min delay the early one at FF, so a
-``rast_*`` input reads 863.1 ps max and 292.0 ps min, and a ``rast_*``
-output -203.1 ps max and -292.0 ps min (run ``release-1.2``). Setup at SS and
+``rast_*`` input reads 820.8 ps max and 263.4 ps min, and a ``rast_*``
+output -160.8 ps max and -263.4 ps min (run ``top-route-3``). Setup at SS and
 hold at FF then come out as in sign-off, which checks them at those corners.
 Hold read at SS and setup read at FF are off by the difference between the
-corners' insertion delays (171.4 ps early and 195.8 ps late on ``clk``,
-52.1 ps and 61.1 ps on ``clk_reg``, run ``release-1.2``), so a chip that
+corners' insertion delays (157.2 ps early and 185.4 ps late on ``clk``,
+65.0 ps and 72.9 ps on ``clk_reg``, run ``top-route-3``), so a chip that
 times the macro's ports there must shift the budgets by that difference.
 
 The register port is a four-phase handshake, so its timing is mostly the
@@ -234,9 +225,8 @@ run at 200 MHz from one source, ``scan_en`` is 1 and ``test_mode`` is held at
 capture, ``scan_en`` and ``test_mode`` are 0. There are 80 chains: tile ``t``
 chain ``c`` on ``scan_in[8 t + c]`` and ``scan_out[8 t + c]`` (0 to 63),
 then fifteen top chains on ``clk`` (64 to 78) and one on ``clk_reg`` (79).
-The longest chain holds 904 flops in a tile and 848 at the top, where the
-ECO inserted its 60 flops into the chains of their neighbours (run
-``eco-hits-1``), against the specification's 1,500.
+The longest chain holds 904 flops in a tile and 819 at the top (run
+``top-route-3``), against the specification's 1,500.
 Each link runs from a scan flop's inverting output to the next flop's scan
 input, so a chain of odd length returns its input inverted. ``make
 scan-sim`` shifts a pattern through every chain of the routed netlists and
@@ -248,7 +238,7 @@ Hand-off views
 ``make views`` writes the views of both levels into ``build/views`` (the
 make variable ``VIEWS``). Each view is written from the final layout of its
 level by the flow's scripts, so that a rebuild gives them again. The top's
-views are written from the ECO top of release 1.2.
+views are written from the top of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +283,7 @@ insertion delay in their arcs, and have no arc at ``test_mode``, which the
 functional mode holds at 0, or at an input that no cell reads
 (``reg_addr[1:0]``, every ``reg_wdata`` bit above bit 2 and the reserved
 bits ``rast_setup_packet[511:368]``, 175 inputs in all, run
-``release-1.2``).
+``release-1.3``).
 
 ``make check-views`` reads the views back in the tools that take them, one
 line a check, and fails on any miss, missing file or message that it does

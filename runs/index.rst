@@ -340,3 +340,14 @@ tile's views and on the SRAMs' typical-only Liberty. Runs from
      - 0
      - 7,487.3 (tile), 12,795.8 (top's own)
      - ``signoff-1.3.rst``
+   * - release-1.3
+     - both
+     - ``c4c6c99`` in run ``signoff-1.3``'s build folder: SIGNOFF PASS with
+       the release bars at both levels, views read back; release 1.3
+     - +5.9 (tile), +14.6 (top), sign-off; flat +2.8
+     - 0
+     - +7.0 (tile), +3.6 (top), sign-off; flat +4.0
+     -
+     - 0
+     - 7,487.3 (tile), 12,795.8 (top's own)
+     - ``release-1.3.rst``
