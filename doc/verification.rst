@@ -203,9 +203,10 @@ its records, as the workload run does.
 Surviving mutants
 -----------------
 
-On release 1.1's RTL the sign-off command's mutant check passes its bars with
+On the RTL of releases 1.1 and 1.3 the sign-off command's mutant check passes its bars with
 the locked benches alone: 27 of 30 and 20 of 20 at the tile, 27 of 30 and 17
-of 20 at the top (runs ``release-1.1`` and ``release-1.1-2``). Tile mutants 7 (bit 1 of the
+of 20 at the top (runs ``release-1.1``, ``release-1.1-2`` and
+``release-1.3``). Tile mutants 7 (bit 1 of the
 vertex unit's copy of the origin stuck at 1) and 20 (bit 9 of an edge sum
 inverted in a crossing evaluator's edge select) survive the locked benches
 alone; runs that also count the tile's reuse bench, an extra bench, catch
@@ -385,7 +386,7 @@ Coverage
 --------
 
 All runs of each bench together reach, by the sign-off command's count (run
-``release-1.0``):
+``release-1.3``):
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +395,14 @@ All runs of each bench together reach, by the sign-off command's count (run
      - lines
      - branches
    * - ``dbg_tile``
-     - 100% (470 of 470)
-     - 98.5% (133 of 135)
+     - 100% (469 of 469)
+     - 98.6% (146 of 148)
    * - ``dbg_top``
-     - 100% (1,337 of 1,337)
-     - 99.5% (375 of 377)
+     - 100% (1,364 of 1,364)
+     - 99.0% (403 of 407)
 
 The two tile branches not reached test ``pair(step) < 12`` in the crossing
-evaluator, which is always true with two evaluators of six slots each.
+evaluator, which is always true with two evaluators of six slots each. The
+top's bench leaves the same two and, in the tiles' edge unit, the saturated
+sides of ``saturate`` and of the clamp of the second-stage edge value, which
+its traffic does not reach.
